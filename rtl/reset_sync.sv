@@ -1,0 +1,20 @@
+// Two-flop reset synchronizer; test_mode hands the reset to the tester
+module reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic test_mode,
+  output logic reset_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Both edges are taken on the clock so that every reset event is a timed path.
+  always_ff @(posedge clk) begin
+    first_stage  <= reset_n_in;
+    second_stage <= first_stage;
+  end
+
+  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+
+endmodule
