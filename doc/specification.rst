@@ -1,0 +1,710 @@
+==============================
+Quinag-PIC block specification
+==============================
+
+Quinag-PIC removes the DPCCH of every uplink user from the samples of one receive antenna, so that the data
+demodulators downstream see cleaner samples. Each slot, the block rebuilds every user's DPCCH as it arrives at the
+antenna, from the user's scrambling code, the known pilot bits, the control bits that the decoder has decided and the
+finger taps that the channel estimator has measured. It shapes the sum with the chip pulse and subtracts it from the
+stored samples in place. The cleaned samples leave exactly two slots after they entered.
+
+The chip carries two copies of the block, one per antenna. This document fixes the behaviour that verification
+checks and the structure that the RTL follows. The ports and registers are listed in the interface document, and
+the Python reference model in ``model/`` is bit-exact with every rule given here.
+
+The size is set by the parameter ``LANES`` (3 to 6, planned 4). The block cleans ``USERS = 8 * LANES`` users and
+has one interference bank per lane. Figures below are for ``LANES = 4`` unless a formula is given.
+
+Timing terms
+============
+
+All core logic runs on ``clk`` at 90 MHz (11.111 ns). A chip lasts 1/3.84 MHz and a sample half a chip, so a slot of
+2,560 chips is 5,120 samples and 60,000 core cycles, and a sample arrives every 11.72 cycles on average. A radio frame
+is 15 slots, 38,400 chips or 76,800 samples.
+
+A *position* is the index of an input sample. The block counts positions from the first sample that is accepted with
+``rx_slot_start`` set after a core reset. That sample is position 0 and starts block slot 0. Block slot ``k`` holds
+positions ``5120 k`` to ``5120 k + 5119``. The *end* of slot ``k`` is the cycle in which position ``5120 (k + 1)`` is
+accepted. Samples accepted before the first slot start are dropped and never leave the block.
+
+The *frame position* of a sample is its position within the cell's radio frame, ``q = 5120 s + (n mod 5120)``, where
+``s`` is the slot number 0 to 14.
+
+Slot and frame counting
+-----------------------
+
+The block keeps its own position counter and trusts the flags only to set it up:
+
+* The first accepted sample with ``rx_slot_start`` after a core reset starts slot 0. If ``rx_frame_start`` is also set
+  on that sample, the slot number is 0 and the frame timing is known.
+* From then on a new slot starts every 5,120 accepted samples. The slot number counts 0 to 14 and wraps.
+* While the frame timing is unknown, the first sample at a slot start that carries ``rx_frame_start`` sets the slot
+  number to 0 and makes the frame timing known.
+* Any later ``rx_slot_start`` on a sample that is not at a slot start, a missing ``rx_slot_start`` at a slot start, or
+  ``rx_frame_start`` on a sample other than the first of slot 0 (once the frame timing is known) sets the sticky
+  ``TIMING`` bit in ``IRQ_STATUS``. The flag is otherwise ignored, and the block keeps its own count.
+
+A slot is processed only if the frame timing was known when the slot started. Until then the samples leave uncleaned.
+
+Samples and the sample ring
+===========================
+
+A sample is 16 bits, ``{q[7:0], i[7:0]}``, two's complement. Four samples make a 64-bit ring word. Position ``n`` is
+stored in ring word ``m = (n div 4) mod 4096`` at bits ``[16 (n mod 4) + 15 : 16 (n mod 4)]``. Words alternate between the
+two ring SRAMs: word ``m`` lies in SRAM ``m mod 2`` at address ``(m div 2) mod 2048``. The ring holds 16,384 samples,
+3.2 slots, which covers the 10,240 samples of latency plus the slot being received and the margin for the streamer.
+
+The sample writer collects four samples and writes the whole word once, with every bit of the mask set. The ring is
+also read by the output streamer and read and written by the subtractor. The arbiter gives the writer priority, then
+the streamer, then the subtractor. The writer and the streamer each need one access per four samples and the
+subtractor two per four positions, so no requester waits more than two cycles, and the interleave spreads every
+requester over both SRAMs.
+
+Users, chips and positions
+==========================
+
+Each user has a configuration word in the user table with its scrambling code number ``N`` (24 bits), its frame offset
+``o`` in units of 256 chips, its slot format ``F`` (0 to 3) and its DPCCH gain factor ``beta_c``. Each slot the channel
+estimator gives four fingers, each with a 12-bit delay ``d`` in half-chips (samples) and a complex tap.
+
+Chip-to-position mapping
+------------------------
+
+Chip ``c`` (0 to 38,399) of a user's radio frame, as seen through a finger with delay ``d``, lands at frame position::
+
+    q = (2 (256 o + c) + d) mod 76800
+
+Conversely, a finger contributes to frame position ``q`` only where ``q - d`` is even, and then with chip::
+
+    c = ((q - d) / 2 - 256 o) mod 38400
+
+A finger contributes nothing at the other positions, so every finger places one impulse per chip, two positions apart,
+and the interpolator supplies the pulse between them. The chip's user slot is ``j = c div 2560`` (0 to 14), its symbol
+is ``(c mod 2560) div 256`` (0 to 9), and its decided-bit record is ``j mod 3``.
+
+Example: a user with ``o = 9`` (its slots start 2,304 chips after the cell's) and a finger at ``d = 101``. Its chip 0
+lands at frame position ``2 * 2304 + 101 = 4709``, in slot 0 of the cell frame. Its chip 2,559, the last of its slot 0,
+lands at ``2 * 4863 + 101 = 9827``, position 4,707 of cell slot 1. Its chip 38,399, the last of its frame, lands at
+``(2 * 40703 + 101) mod 76800 = 4707``, two positions before chip 0 of the next frame. Position 4,708 is odd relative to
+this finger, so the finger adds nothing there.
+
+For counting across frames the model and the RTL use the unwrapped chip number ``(Q - d) / 2 - 256 o``, where ``Q`` is
+the frame position plus 76,800 times the block's frame count. A user frame starts wherever the unwrapped chip number is a
+multiple of 38,400.
+
+DPCCH chip value
+----------------
+
+The uplink DPCCH is sent on the Q branch with channelization code C256,0, which is all ones, and scrambled with the
+complex long code of 3GPP TS 25.213, section 4.3.2.2. A DPCCH bit ``b`` is mapped to +1 for 0 and -1 for 1. With ``c1``
+and ``c2`` the two real codes, the chip is::
+
+    j b c1(c) (1 + j (-1)^c c2(2 floor(c / 2))) = b c1 (-(-1)^c c2' + j)
+
+so both parts are +1 or -1. As sign bits (1 for -1), with ``c2'`` the value of ``c2`` at the even chip ``2 floor(c/2)``::
+
+    chip_q_sign = b xor c1
+    chip_i_sign = 1 xor b xor c1 xor (c mod 2) xor c2'
+
+Long-code generators
+--------------------
+
+Each user has an x generator and a y generator of 25 bits, held as state words whose bit ``j`` is the sequence element
+``j`` chips ahead. The state at chip ``c`` of a frame is therefore ``{x(c+24) ... x(c)}``. A step moves one chip:
+
+* x: the new bit 24 is ``bit 0 xor bit 3``, and the word shifts right by one.
+* y: the new bit 24 is ``bit 0 xor bit 1 xor bit 2 xor bit 3``, and the word shifts right by one.
+
+At chip 0 of every user frame the generators load ``x = N | (1 << 24)`` and ``y = 0x1FFFFFF``. Then ``c1`` is
+``bit 0 of (x xor y)``. The code ``c2`` is the same sequence 16,777,232 chips later, and it is computed from the current
+state with fixed masks: ``c2`` at chip ``c`` is the parity of ``x & MASK_X`` xor the parity of ``y & MASK_Y``. Because
+the chip needs ``c2`` at the even chip, odd chips use the masks for one chip less:
+
+=============== ============= =============
+Chip            MASK_X        MASK_Y
+=============== ============= =============
+even ``c``      ``0x0040090`` ``0x0020050``
+odd ``c``       ``0x0020048`` ``0x0010028``
+=============== ============= =============
+
+A backward step moves one chip back: the new bit 0 of x is ``bit 24 xor bit 2`` of the old word, shifted left by one,
+and for y ``bit 24 xor bit 0 xor bit 1 xor bit 2``. Stepping backward over chip 0 of a frame loads the frame-end state,
+the state at chip 38,400 of the frame before, and steps back from there. Its y part is the constant ``0x166F2C7``. Its x
+part is a fixed linear map of the code number, with bit ``i`` the parity of ``{1, N} & FRAME_END_X_ROW[i]``. Stepping
+forward onto chip 38,400 loads the chip 0 state instead. The masks and rows are generated by ``model/`` and stand in
+``rtl/quinag_pkg.sv``.
+
+Slot formats and bits
+---------------------
+
+Each slot of a user carries ten DPCCH bits, one per 256-chip symbol, in the order pilot, TFCI, FBI, TPC. The block
+supports the uplink DPCCH slot formats 0 to 3 of 3GPP TS 25.211, chosen per user:
+
+====== ====== ===== ===== ===== ==========================
+Format Pilot  TFCI  FBI   TPC   Symbols
+====== ====== ===== ===== ===== ==========================
+0      6      2     0     2     P0-P5, T0-T1, C0-C1
+1      8      0     0     2     P0-P7, C0-C1
+2      5      2     1     2     P0-P4, T0-T1, F0, C0-C1
+3      7      0     1     2     P0-P6, F0, C0-C1
+====== ====== ===== ===== ===== ==========================
+
+Pilot bits come from the pilot table in the registers: one byte per slot number (0 to 14) and format, whose bit ``b``
+is pilot bit ``b`` of that slot. Software loads the pattern of 3GPP TS 25.211 for the formats it uses. TFCI, FBI and
+TPC bits come from the user's decided-bit record for the chip's user slot. Bit 0 of each field is its first symbol.
+
+Taps and gain
+=============
+
+A tap is the normalized channel of one finger, 10-bit two's complement I and Q in units of 1/64 of a sample LSB. The
+estimator's taps do not contain ``beta_c``. The block folds the gain in once per user and pass::
+
+    folded = (tap * beta_c + 64) >> 7
+
+with ``beta_c`` an 8-bit unsigned value in units of 1/128 (128 is unity) and an arithmetic shift. The folded tap has the
+impulse scale, 1/64 of a sample LSB, and lies in -1,020 to 1,018 (11 bits).
+
+A finger whose raw tap has ``I = Q = 0`` is inactive. The *spread* ``S`` is the largest minus the smallest delay of
+the active fingers, in half-chips. ``S`` must not exceed 504 (252 chips), the span that one cycle's reads can reach in
+the 256-chip history at six lanes. A pass whose active fingers exceed it treats all four taps as zero, and sets the
+sticky ``SPREAD`` bit. A user with no active finger keeps the delay of its saved state for its timing.
+
+Impulses
+--------
+
+At a position, each contributing finger adds its folded tap times the chip::
+
+    impulse_i += tap_i * chip_i - tap_q * chip_q
+    impulse_q += tap_i * chip_q + tap_q * chip_i
+
+A user's sum at one position is exact in 14 bits. The banks hold 16-bit two's complement I and Q in units of 1/64 of a
+sample LSB, a range of plus or minus 512 sample LSBs. The first enabled user of a window writes its sum, and each
+later user adds its sum with saturation to -32,768 and 32,767. Users are added in ascending user number, so the result
+is defined even when a sum saturates. The banks never saturate while, over all users, the sum of ``|tap_i| + |tap_q|``
+over the active fingers stays at or below 32,767, that is 32 users of up to 15.9 sample LSBs each.
+
+Interpolator and subtractor
+===========================
+
+The interpolator is a fixed raised-cosine filter with roll-off 0.22 at two samples per chip and half-span ``M = 8``,
+17 symmetric taps. Its coefficients are ``round(512 rc(k / 2))`` for ``k`` from -8 to 8:
+
+======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+``k``   0     +-1   +-2   +-3   +-4   +-5   +-6   +-7   +-8
+======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+``h``   512   322   0     -98   0     49    0     -25   0
+======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The even taps away from the centre are zero, so the filter has nine multiplies. For a ring position ``p`` with bank
+words ``b``::
+
+    y = sum over k of h[k] * b[p - k]
+    estimate = (y + 2^14) >> 15
+    cleaned = clamp(sample - estimate, -128, 127)
+
+for I and Q alike, with an arithmetic shift. ``y`` needs 31 bits. The estimate may be clipped to -256 to 255 before the
+subtraction, since that changes no result.
+
+Windows and the interference banks
+==================================
+
+Slot ``k`` is cleaned in two windows of 2,560 positions. Window ``w`` (0 or 1) covers positions ``5120 k + 2560 w`` to
+``5120 k + 2560 w + 2559``. To give the filter complete inputs, each window is accumulated over ``W = 2560 + 2M = 2576``
+positions, from ``M`` before its first position to ``M`` after its last. Window position ``p`` (0 to 2,575) is the
+accumulated position ``A + p``, where ``A = 5120 k + 2560 w - 8``.
+
+Window position ``p`` is stored in bank ``p mod LANES`` at address ``p div LANES``. At four lanes that is 644 addresses
+per bank, and 859 at three. The first enabled user of a window writes instead of adding, so the banks need no
+clearing, and a window without an enabled user is not subtracted.
+
+Every bank does one read-add-write per cycle. The read data is registered, added in the next cycle and written in the
+cycle after. An address is read again only one user pass later, at least 430 cycles, so no bypass is needed.
+
+User passes
+===========
+
+In each window, every enabled user makes one pass, in ascending user number. A pass runs the user's chips from the
+first chip that the largest-delay finger places in the window to the last chip that the smallest-delay finger places
+there. With ``dmax`` the largest active delay, the pass starts at the unwrapped chip::
+
+    c_start = floor((A - dmax) / 2) - 256 o
+
+and runs to the chip ``floor((A + W - 1 - dmin) / 2) - 256 o``, where ``dmin`` is the smallest active delay.
+The regenerator first fills the 256-chip history with the spread at ``LANES`` chips per cycle, then keeps pace with the combiner at ``LANES / 2`` chips per cycle, while the combiner covers
+``LANES`` window positions per cycle. The pass costs at most::
+
+    ceil(S / (2 LANES)) + ceil(W / LANES) + 16 cycles
+
+where the 16 cycles cover the table reads and setup.
+
+Long-code states and save points
+--------------------------------
+
+The user table keeps two generator states per user: the *mid-slot* state and the *next-slot* state with the delay
+``dmax`` that it assumes. The window 1 pass starts ``1280`` chips after the window 0 pass, and the next slot's window 0
+pass starts 2,560 chips after it, for the same ``dmax``. So:
+
+* The window 0 pass passes chip ``c_start + 1280`` and saves the state there as the mid-slot state.
+* The window 1 pass starts from the mid-slot state, passes chip ``c_start + 2560`` and saves the state there as the
+  next-slot state, with ``dmax``.
+* The next slot's window 0 pass loads the next-slot state and steps it by
+  ``floor((A - dmax_new) / 2) - floor((A - dmax_saved) / 2)`` chips, forward or back, at ``LANES`` chips per cycle,
+  where ``A`` is that window's first accumulated position.
+
+Chip indices are taken modulo 38,400, and the generators reload at chip 0 of every user frame, in a pass or in a step.
+
+The step is bounded at 252 chips, the legal spread, because a finger can appear or drop out between slots. A step
+beyond 252 chips is not made. The user is then held invalid as below, and the sticky ``STEP`` bit is set. The step
+costs at most ``ceil(252 / LANES)`` cycles per user and slot.
+
+State validity
+--------------
+
+Each user has an enable bit and a state-valid bit in reset flops. A core reset, an abandoned slot, a disable or a step
+beyond the bound clears the state-valid bit. A pass whose state is invalid runs as usual, but its chips contribute
+nothing until it reaches chip 0 of a user frame. There the generators load, the chips from there on contribute and the
+state is valid again, so the saves that follow are valid. A user whose pass meets no frame start adds nothing, and an
+enabled user with all-zero taps still makes its passes and saves its states but adds nothing.
+
+So a newly enabled user, or every user after a reset or an abandoned slot, is cleaned from its own next frame start.
+
+Decided bits
+============
+
+The decoder writes decided bits through the decided-bit port, with the user, the field code, the user's slot number
+modulo 3 (``dec_slot``) and the bits. Each user has three records, one per value of ``dec_slot``, so the bits of three
+consecutive user slots are held. Since 15 is a multiple of three, the records follow each other across a frame
+boundary.
+
+The block reads a user's decided bits when each pass starts. Window 0 passes start at the tap commit, and window 1
+passes start no earlier than 20,000 cycles after the slot end. The decoder must therefore write:
+
+* the bits of every symbol that ends within slot ``k`` (for every finger) before slot ``k``'s tap commit, and
+* the bits of a symbol that ends after the end of slot ``k`` within 20,000 cycles after that end.
+
+No symbol that ends after the slot end has chips in window 0, since it starts at least 4,608 positions into the slot.
+A write that comes later is not seen by passes that have already started, which use the record as it stood, normally
+the bits of the slot three earlier. The block does not detect a late write. Record ``j mod 3`` is free for slot
+``j + 3`` once slot ``j``'s last chip has been processed, which is always before the decoder can decide slot ``j + 3``.
+
+Slot schedule
+=============
+
+The estimator writes the taps of slot ``k`` into the write buffer of the tap table and then pulses ``tap_commit``, which
+swaps the buffers. The block processes slot ``k`` as follows:
+
+1. The first ``tap_commit`` after the end of slot ``k`` and before the end of slot ``k + 1`` commits slot ``k``. The
+   enable bits are sampled, and the cycle counter for ``SLOT_CYCLES`` starts.
+2. Window 0: each enabled user makes its step and its pass.
+3. The interpolator and subtractor clean window 0, one position per cycle.
+4. The sequencer waits until 20,000 cycles after the end of slot ``k``, if that has not passed.
+5. Window 1: each enabled user makes its pass.
+6. The interpolator and subtractor clean window 1. The write-back of the last word ends the slot, and the cycle count
+   goes to ``SLOT_CYCLES``.
+
+A commit that comes before the first slot end after a reset is ignored. A commit for a slot that was not processed,
+because the frame timing was unknown when it started, swaps the buffers and does nothing else, and such a slot is not
+counted as abandoned.
+
+The interpolator runs between and after the windows because it reads the same banks. Each cleaning costs 2,560 cycles
+plus up to 120 for the filter pipeline and ring arbitration.
+
+Late and abandoned slots
+------------------------
+
+Cleaned sample ``n`` leaves when input sample ``n + 10,240`` is accepted, whatever the state of its window. A ring word
+``m`` has *left* once input sample ``4 m + 10,232`` has been accepted, two words ahead of its first output, and the
+streamer may read it from then on. The subtractor writes no word that has left:
+
+* A window's cleaning starts only if its first word has not left. Otherwise the window is not cleaned at all.
+* Once started, a cleaning skips any word that has left. At the nominal sample rate this cannot happen, because the
+  subtractor writes a word every four cycles and the streamer takes one every 47.
+* A slot in which any word of an enabled window was not written back is late. The sticky ``LATE`` bit is set and
+  ``LATE_COUNT`` counts it.
+
+A slot is abandoned when the commit for slot ``k + 1`` comes before slot ``k`` is finished, or when no commit comes
+for it before the end of slot ``k + 1``. On an early commit, slot ``k`` stops at the end of the pass or cleaning under
+way, windows whose passes are not all done are not cleaned, and slot ``k + 1`` starts. An abandoned slot sets the sticky
+``ABANDONED`` bit, counts in ``ABANDON_COUNT`` and clears every user's state-valid bit, because the next-slot states of
+slot ``k`` were not all saved. The banks need no clearing, since the next window's first user writes.
+
+Cycle budget
+------------
+
+The taps of slot ``k`` arrive up to 6,000 cycles after its end, and all of slot ``k`` must be written back 60,000
+cycles after its end, so every slot has 54,000 cycles. A slot costs, for ``U = 8 LANES`` users::
+
+    U (2 (ceil(S / (2 LANES)) + ceil(W / LANES) + 16) + ceil(252 / LANES)) + 2 (2560 + 120)
+
+in the worst case, and without the step and with ``S = 0`` when every user's fingers are close.
+
+======= ===== ================== ===================== =====================================
+LANES   Users Window, close      Slot, close           Slot, 252-chip spread and step
+======= ===== ================== ===================== =====================================
+3       24    875                47,360 (12.3%)        24 x 2,002 + 5,360 = 53,408 (1.1%)
+4       32    660                47,600 (11.9%)        32 x 1,509 + 5,360 = 53,648 (0.7%)
+5       40    532                47,920 (11.3%)        40 x 1,217 + 5,360 = 54,040 (over by 40)
+6       48    446                48,176 (10.8%)        48 x 1,018 + 5,360 = 54,224 (over by 224)
+======= ===== ================== ===================== =====================================
+
+The margin is given in brackets. At five and six lanes the worst case misses the budget by less than 0.5%, because the
+16 setup cycles grow with the user count. Those two values are only usable with the next user's table reads overlapped
+with the current pass, which brings the constant to 8 cycles (53,400 and 53,456 cycles). At three and four lanes the
+plain pipeline fits. The testbench's worst-case run checks the four-lane row.
+
+Output streamer
+===============
+
+The streamer sends cleaned sample ``n`` with ``cln_valid`` when input sample ``n + 10,240`` is accepted, so the latency
+is exactly 10,240 samples for any arrival pattern. The output registers change ``OUTPUT_DELAY = 5`` cycles after the
+clock edge that captured ``rx_valid`` for that input sample, and every cleaned sample comes out in the same cycle
+relation. ``cln_slot_start`` is set with every sample ``n`` that is a multiple of 5,120.
+
+After a core reset ``cln_valid`` stays low until 10,240 samples have been accepted from the first slot start. The
+first cleaned sample is position 0.
+
+Resets
+======
+
+Each domain has its own reset pin (``rst_n`` for ``clk``, ``axi_aresetn`` for ``axi_clk``), sampled by a two-flop
+synchronizer in its own domain, so the internal reset asserts and releases on that domain's clock edge two edges after
+the pin. The flops take the internal reset on their asynchronous reset pin and it is timed as recovery and removal.
+Both clocks must run during a reset. In test mode the synchronizer is bypassed.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be low for at least 4 rising edges of ``clk`` and ``axi_aresetn`` for at least 2 rising edges of
+``axi_clk`` (44.4 ns each). Four core cycles make sure that the AXI domain, which samples the core's reset state on
+every ``axi_clk`` edge, sees every core reset at least once, so that it can close a transfer that the core dropped.
+Every other pipeline and handshake is cleared by one edge of its own reset.
+
+Core reset alone
+----------------
+
+All core-domain flops are reset: the position and slot counters, the frame timing, the enable and state-valid bits,
+the pilot table, the counters, the tap buffer select and every pipeline. The SRAMs keep their contents, and the block
+treats them as stale: the state-valid bits are clear, and the first enabled user of a window writes the banks. No
+sample, tap or decided bit is accepted in a cycle in which the internal core reset is asserted, and one presented in the
+first cycle after it releases is accepted. ``cln_valid`` is low during the reset and until 10,240 samples have been
+accepted from the first slot start after it.
+
+During a core reset the AXI domain answers its own registers as usual and shows the reset in ``STATUS.CORE_RESET``.
+An access to a core-domain register or to the user table is answered at once with SLVERR and read data 0, without
+reaching the core.
+
+AXI reset alone
+---------------
+
+All AXI-domain flops are reset: the slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq``. The ready outputs are low
+during the reset and may rise from the first ``axi_clk`` edge after it releases. The core keeps cleaning and its
+registers keep their values. Core events that occur while the AXI domain is in reset are not recorded in
+``IRQ_STATUS``, while the core's counters still count them.
+
+Register transfers between the domains
+--------------------------------------
+
+``axi_clk`` is ``clk`` divided by two outside the block, with its rising edges on every other rising edge of ``clk``,
+so every transfer is a timed path of one ``clk`` period. A core-domain access is a four-phase handshake:
+
+=========== =================================================================================================
+Cycle       Action
+=========== =================================================================================================
+A0          The AXI slave has the address (and data) and no core reset is seen. It raises ``core_request``
+            with the access in flops.
+C1          On the next ``clk`` edge the core captures the access. From here the core completes it.
+C1 + n      The register or user-table access is done (``n`` is 1 for a register and up to 12 for the user
+            table, which serves the decided-bit writer and the regenerator first). The core raises
+            ``core_acknowledge`` with read data and response.
+A1          On the next ``axi_clk`` edge the slave takes the response, lowers ``core_request`` and answers the
+            master.
+A1 + 1 clk  The core sees the request low and lowers ``core_acknowledge``. The slave starts no new access until it
+            has seen it low.
+=========== =================================================================================================
+
+An AXI reset (internal, on an ``axi_clk`` edge) in each cycle:
+
+* at or before A0: no request is raised, and the access does not happen;
+* after A0, until A1: the core has captured the access at C1 and completes it, so a write takes effect in full; the
+  master gets no response because it is in reset too;
+* after A1: the transfer is complete.
+
+A core reset (internal, on a ``clk`` edge) in each cycle:
+
+* before C1: the core does not capture the access. The slave sees the core reset on its next edge and answers SLVERR
+  with read data 0;
+* from C1 until the access is done: a register write is lost in the reset anyway; a user-table write is either made in
+  full or not at all, and no other table word changes. The slave sees the reset before the acknowledge and answers
+  SLVERR;
+* after the access is done but before A1: the write has taken effect. The slave answers OKAY if it sees the
+  acknowledge before the reset, otherwise SLVERR;
+* after A1: the transfer is complete, and the acknowledge falls with the reset.
+
+After either reset both sides of the handshake are idle, because the reset clears ``core_request`` or
+``core_acknowledge`` and the other side follows it down.
+
+Core events reach the AXI domain as toggle flops that the slave compares with its own copies. While the slave sees
+the core in reset it loads its copies with zero, the core's reset value, so a core reset raises no event.
+
+Final drop: E-DPCCH
+===================
+
+The final drop regenerates the E-DPCCH as well: its OVSF code, its own gain factor ``beta_ec`` and the decided E-TFCI,
+RSN and happy bits. Those bits are coded over a whole 2 ms subframe of three slots, so they are known only after its
+last slot. The final drop therefore regenerates the E-DPCCH only in the third slot of each subframe, the user slots
+whose record is 2 (slots 2, 5, 8, 11 and 14). The decoder delivers the subframe's E-TFCI, RSN and happy bits with
+``dec_slot = 2`` under the deadline of that slot's last symbol: before the tap commit of the block slot in which the
+symbol ends, or within 20,000 cycles after the end of the block slot that it crosses. A third slot's E-DPCCH chips are
+regenerated in the passes that start after that deadline, which are every pass of the block slot in which the last
+symbol ends and, where it crosses a block slot end, the window 1 passes of that block slot. Chips of the third slot in
+earlier windows, and the first two slots of every subframe, are not regenerated, and their E-DPCCH stays in the
+samples. With a 10 ms TTI every subframe repeats the code word, so the same rule applies to each
+subframe. The base reserves the user-table fields, register fields and field codes for this, and ignores those codes.
+
+Microarchitecture
+=================
+
+The block is flat, with one module per unit or memory wrapper. Every functional port goes straight into a flop placed
+near its pin, and every output comes straight from one. The clock period is 11.111 ns at the slow corner, and SRAM
+reads take 5.2 to 9.0 ns there, so the address, data and enables of every SRAM come from flops, and every read data
+bus goes straight into a register at the macro's pins. The SRAM clocks run about 1 ns ahead of the registers around
+them.
+
+SRAM access timing
+------------------
+
+All SRAM users follow the same pipeline. A request that is granted in cycle ``t`` is loaded into the macro's input
+flops at the end of ``t``. The macro reads or writes at its clock edge in cycle ``t + 1``, and the read data is in the
+pin register at the end of ``t + 1``, so it can be used in cycle ``t + 2``. Each requester gets its own read-valid
+pulse in cycle ``t + 2``.
+
+Units
+-----
+
+=================================== ===================================================== ==================
+Unit                                Modules                                               Planned cells
+=================================== ===================================================== ==================
+Finger combiner                     ``finger_combiner``                                   11,500
+Chip regenerator                    ``chip_regenerator``                                  4,000
+Accumulator                         ``accumulator``, ``bank_sram``                        3,000
+Interpolator and subtractor         ``interpolator_subtractor``                           4,500
+Output streamer                     ``output_streamer``                                   1,000
+Sample writer and ring arbiter      ``sample_writer``, ``ring_arbiter``, ``ring_sram``    1,500
+Slot sequencer, tap and decided-bit ``slot_sequencer``, ``tap_writer``,                   2,000
+writers                             ``decided_writer``, ``user_table_arbiter``,
+                                    ``tap_sram``, ``user_sram``
+Register file and AXI4-Lite slave   ``register_file``, ``axi_slave``                      3,000
+Clocks, resets, test                ``reset_sync``, ``clock_gate``, in ``quinag_pic``     500
+=================================== ===================================================== ==================
+
+The unit boundaries below give every signal between units. Widths use ``LANES``, ``USER_BITS = $clog2(8 LANES)`` and
+``TAP_ADDRESS_BITS`` (8, or 9 above four lanes) from ``quinag_pkg``. A pulse lasts one cycle. Unless stated otherwise
+a signal is driven from a flop.
+
+Sample writer
+-------------
+
+The sample writer holds the ``rx_*`` input flops, the position and slot counters and the packing register. It writes
+the ring through the arbiter and tells the other units where the input stands.
+
+======================== ====== ===== =======================================================================
+Signal                   Dir    Width Meaning
+======================== ====== ===== =======================================================================
+``sample_accept``        out    1     Pulse: a sample was counted, one cycle after it was on the ``rx`` pins
+``rx_position``          out    16    Position of the next sample to be counted, modulo 65,536
+``slot_end``             out    1     Pulse with ``sample_accept`` of the first sample of a new slot
+``slot_number``          out    4     Number of the slot that has just ended
+``slot_timed``           out    1     With ``slot_end``: the frame timing was known when that slot started
+``event_timing``         out    1     Pulse: a flag disagreed with the counters
+======================== ====== ===== =======================================================================
+
+Ring arbiter
+------------
+
+The arbiter serves three requesters, in this order of priority: the writer (``write_ring_*``), the streamer
+(``stream_ring_*``) and the subtractor (``subtract_ring_*``). Each has the same signals. Word ``m`` goes to SRAM
+``m mod 2``, and both SRAMs can serve different requesters in the same cycle.
+
+=========================== ====== ===== ===================================================================
+Signal                      Dir    Width Meaning
+=========================== ====== ===== ===================================================================
+``*_ring_request``          in     1     Level, held until granted
+``*_ring_write``            in     1     Write the whole word
+``*_ring_word``             in     12    Ring word ``m``
+``*_ring_write_data``       in     64    Word to write
+``*_ring_grant``            out    1     Pulse, combinational from the request flops (cycle ``t``)
+``*_ring_read_valid``       out    1     Pulse in cycle ``t + 2``
+``ring_read_data``          out    64    Read data, shared, valid with the requester's read-valid
+=========================== ====== ===== ===================================================================
+
+Output streamer
+---------------
+
+The streamer counts accepted samples from ``sample_accept``, prefetches ring words once they have left (input sample
+``4 m + 10,232`` accepted) and drives the ``cln_*`` outputs through a pipeline of ``OUTPUT_DELAY`` stages in all,
+counted from the ``rx`` input flop, so that the output stages can be spread toward the east edge.
+
+Slot sequencer
+--------------
+
+The sequencer runs the slot schedule and owns the enable sampling and the state-valid flops. It drives the tap
+buffer select, the user and window loops and the interpolator, and it measures ``SLOT_CYCLES``.
+
+============================ ====== ============== ================================================================
+Signal                       Dir    Width          Meaning
+============================ ====== ============== ================================================================
+``tap_commit_seen``          in     1              Pulse from the tap writer
+``tap_write_buffer``         out    1              Buffer that the tap writer fills (the other one is read)
+``pass_start``               out    1              Pulse: start a pass with the values below
+``pass_user``                out    USER_BITS      User number
+``pass_window``              out    1              Window 0 or 1
+``pass_write``               out    1              First enabled user of the window: write the banks
+``pass_step``                out    1              Make the delay step (window 0)
+``pass_window_position``     out    17             Frame position ``A mod 76,800`` of window position 0
+``pass_state_valid``         out    1              The user's state-valid bit
+``pass_done``                in     1              Pulse from the regenerator
+``pass_state_valid_next``    in     1              With ``pass_done``: new state-valid bit
+``pass_step_over``           in     1              With ``pass_done``: the step exceeded 252 chips
+``pass_spread_over``         in     1              With ``pass_done``: the spread exceeded 504 half-chips
+``accumulate_busy``          in     1              The accumulator still has sums in flight
+``clean_start``              out    1              Pulse: clean the window below
+``clean_position``           out    16             Position of the window's first cleaned sample, modulo 65,536
+``clean_done``               in     1              Pulse from the subtractor
+``clean_late``               in     1              With ``clean_done``: a word was not written back
+``bank_owner``               out    1              0: the accumulator uses port A of the banks, 1: the interpolator
+``datapath_enable``          out    1              Clock-gate enable for combiner, accumulator, regenerator
+``clean_enable``             out    1              Clock-gate enable for the interpolator and subtractor
+============================ ====== ============== ================================================================
+
+The sequencer starts the next pass one cycle after ``pass_done``, and a cleaning once ``pass_done`` of the window's
+last pass has come and ``accumulate_busy`` is low. Its events to the register file are listed there.
+
+Chip regenerator
+----------------
+
+On ``pass_start`` the regenerator reads the four taps of the user from the tap table (port B, read buffer), and the
+configuration, decided-bit and state words from the user table, folds ``beta_c`` into the taps, finds ``dmax``,
+``dmin`` and the spread, makes the step, and then streams the pass's chips into the combiner's history. It writes the
+mid-slot or next-slot state back through a holding register.
+
+============================ ====== ======================= =======================================================
+Signal                       Dir    Width                   Meaning
+============================ ====== ======================= =======================================================
+``tap_read_enable``          out    1                       Tap table port B
+``tap_read_address``         out    TAP_ADDRESS_BITS        ``{read buffer, user, finger}``
+``tap_read_data``            in     32                      From the pin register
+``regen_table_*``            both                           User-table requester, see below
+``pilot_slot``               out    4                       Slot number for the pilot lookup
+``pilot_format``             out    2                       Slot format for the pilot lookup
+``pilot_byte``               in     8                       Combinational from the register file's flops
+``combine_start``            out    1                       Pulse: the history holds every chip of row 0
+``combine_write``            out    1                       With ``combine_start``: write instead of add
+``finger_offset``            out    4 x 10                  ``dmax - d + ((A - dmax) mod 2)``, in half-chips
+``finger_tap_i``             out    4 x 11                  Folded tap, zero for an inactive finger
+``finger_tap_q``             out    4 x 11                  Folded tap, zero for an inactive finger
+``chip_valid``               out    LANES                   Chips present this cycle, contiguous from bit 0
+``chip_base``                out    8                       History entry of chip 0, its pass chip index mod 256
+``chip_i_sign``              out    LANES                   I sign of each chip (1 for -1)
+``chip_q_sign``              out    LANES                   Q sign of each chip
+``chip_live``                out    LANES                   0: the chip adds nothing (state not yet valid)
+============================ ====== ======================= =======================================================
+
+Pass chip ``j`` is the user's chip ``c_start + j``. The finger offsets and taps are stable from ``combine_start`` to
+the end of the pass. Chips are written into the history at the end of the cycle in which they are presented.
+
+The regenerator paces the chips without a handshake. Before ``combine_start`` it writes every chip that row 0
+needs, at up to ``LANES`` chips per cycle. Row ``r`` of the pass covers window positions ``r LANES`` to
+``r LANES + LANES - 1``, and needs the chips up to ``floor((r LANES + LANES - 1 + max offset) / 2)``. In the cycle in
+which the combiner reads row ``r``, the regenerator presents exactly the chips that row ``r + 1`` needs beyond row ``r``.
+An entry is overwritten only when the chip 256 later is written, and by then every row that reads it has been read,
+which holds while the spread is at most 504 half-chips.
+
+Finger combiner
+---------------
+
+From ``combine_start`` the combiner reads one row per cycle, ``ceil(W / LANES)`` rows in all. For lane ``l`` of row
+``r`` and finger ``f`` it forms ``e = r LANES + l + finger_offset[f]``, skips the finger where ``e`` is odd, and
+otherwise reads history entry ``(e / 2) mod 256``, which holds pass chip ``e / 2``. It selects over two register stages, applies the
+chip signs to the folded taps, sums the four fingers and hands the row to the accumulator after a fixed pipeline delay.
+
+========================= ====== ================== ======================================================
+Signal                    Dir    Width              Meaning
+========================= ====== ================== ======================================================
+``sum_valid``             out    1                  A row of sums
+``sum_write``             out    1                  Write instead of add (first enabled user)
+``sum_address``           out    10                 Bank address, the row number ``r``
+``sum_lanes``             out    LANES              Lanes inside the window (the last row may be partial)
+``sum_i``                 out    LANES x 14         Sum of the four fingers, I
+``sum_q``                 out    LANES x 14         Sum of the four fingers, Q
+========================= ====== ================== ======================================================
+
+Accumulator
+-----------
+
+For each row the accumulator reads the banks at ``sum_address`` on port A (cycle ``t``), registers the read data at
+the pins (``t + 1``), adds with saturation (``t + 2``) and writes port B at the end of ``t + 2``. With ``sum_write`` it
+skips the read and writes the sum. ``accumulate_busy`` is high while a row is in these stages. The banks' port A is
+shared with the interpolator through ``bank_owner``.
+
+Interpolator and subtractor
+---------------------------
+
+On ``clean_start`` the interpolator reads window positions 0 to 2,575 in order, one per cycle, from bank ``p mod
+LANES`` at address ``p div LANES`` on port A. A 17-tap filter forms the estimate for positions 8 to 2,567, which are
+the window's 2,560 cleaned positions. The subtractor reads each ring word, subtracts its four estimates with
+saturation and writes it back, unless the word has left. It raises ``clean_done`` after the last write is granted.
+
+========================= ====== ================== ======================================================
+Signal                    Dir    Width              Meaning
+========================= ====== ================== ======================================================
+``clean_bank_read``       out    LANES              Port A read enable per bank
+``clean_bank_address``    out    10                 Port A address
+``bank_read_data``        in     LANES x 32         From the banks' pin registers, ``{q, i}``
+``rx_position``           in     16                 From the sample writer, for the rule on words that left
+``subtract_ring_*``       both                      Ring requester
+========================= ====== ================== ======================================================
+
+Tap and decided-bit writers
+---------------------------
+
+The tap writer holds the ``tap_*`` input flops and writes each valid tap on port A of the tap table at address
+``{tap_write_buffer, tap_user, tap_finger}``, with the word ``{tap_delay, tap_q, tap_i}``. A tap in the same cycle as
+``tap_commit`` goes into the buffer being committed. It passes ``tap_commit_seen`` to the sequencer.
+
+The decided-bit writer holds the ``dec_*`` input flops and writes each valid field with a masked write into word 1 of
+the user, at the record ``dec_slot``. It has the highest priority at the user table and is granted in the cycle after
+the input flop, so it needs no ready. Field codes that the base ignores, and ``dec_slot = 3``, write nothing.
+
+User-table arbiter
+------------------
+
+The single port serves the decided-bit writer first, the regenerator second and the register file last. Each requester
+has ``*_table_request`` (level), ``*_table_write``, ``*_table_address`` [7:0], ``*_table_write_data`` [63:0],
+``*_table_mask`` [63:0] (1 writes the bit), ``*_table_grant`` and ``*_table_read_valid``, with the read data shared in
+``table_read_data`` [63:0]. The regenerator's state saves wait in its holding register until granted. The decoder may
+write at most one field every two cycles, so the others are never shut out.
+
+Register file and AXI slave
+---------------------------
+
+The AXI slave runs on ``axi_clk`` and holds the AXI-domain registers. The register file runs on ``clk`` and holds the
+core-domain registers and the pilot table, and it is the user table's third requester. They meet in the handshake of
+the reset section:
+
+============================ =========== ===== ===================================================================
+Signal                       Dir (core)  Width Meaning
+============================ =========== ===== ===================================================================
+``core_request``             in          1     Level, from an ``axi_clk`` flop
+``core_write``               in          1     Write access
+``core_address``             in          12    Byte address
+``core_write_data``          in          32    Write data
+``core_write_strobe``        in          4     Byte strobes
+``core_acknowledge``         out         1     Level, until ``core_request`` falls
+``core_read_data``           out         32    Valid with ``core_acknowledge``
+``core_error``               out         1     SLVERR, valid with ``core_acknowledge``
+``core_in_reset``            out         1     The core's internal reset, sampled by the slave
+``event_toggle``             out         6     One toggle per event: slot done, late, abandoned, timing, step, spread
+============================ =========== ===== ===================================================================
+
+The register file gives ``user_enable`` [USERS-1:0] to the sequencer and the pilot byte to the regenerator, and takes
+the events, ``slot_cycles`` [16:0] and the state-valid bits from the sequencer.
