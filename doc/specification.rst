@@ -708,3 +708,78 @@ Signal                       Dir (core)  Width Meaning
 
 The register file gives ``user_enable`` [USERS-1:0] to the sequencer and the pilot byte to the regenerator, and takes
 the events, ``slot_cycles`` [16:0] and the state-valid bits from the sequencer.
+
+Clocks and modes
+================
+
+=========== ============= ===================== ===================
+Clock       Port          Functional            Scan shift
+=========== ============= ===================== ===================
+``clk``     ``clk``       11.111 ns (90 MHz)    40 ns (25 MHz)
+``axi_clk`` ``axi_aclk``  22.222 ns (45 MHz)    40 ns (25 MHz)
+=========== ============= ===================== ===================
+
+The chip's clock generator divides the core clock by two and feeds the same ``axi_clk`` to both copies of the block.
+Its rising edges coincide with every other rising edge of ``clk``, so the two clocks are timed together and there are
+no asynchronous clocks. Paths between them are single-cycle paths of 11.111 ns, and the register handshake above
+never relies on the phase. The block does not divide the clock itself, and the chip must keep the two ports aligned
+within the clock uncertainty.
+
+The block has two modes. In ``func`` (``test_mode = 0``, ``scan_en = 0``) it works as described here. In ``shift``
+(``test_mode = 1``, ``scan_en = 1``) the tester drives both clock ports with the same 25 MHz clock and shifts the eight
+scan chains. Every flop is on a chain, and no chain mixes the two clock domains, so no lockup latch is needed. Clock
+gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1`` with ``scan_en`` on the scan-enable input. They stop the
+combiner, accumulator and regenerator outside passes, the interpolator and subtractor outside cleanings, and the
+register file between accesses.
+
+SRAM timing
+===========
+
+The table gives the kit's Liberty figures in ns for the port pins that the block uses, read at 0.107 ns on the clock
+and signal slews and 10 fF on the read data. The last column is the largest hold requirement over every slew in the
+tables. It is printed by ``doc/sram_timing.py`` from the PDK's Liberty files.
+
+========================== ====== ====== =========== ========== ============= ========== ========= ============ ==============
+Macro                      Corner Access Setup addr. Setup data Setup enables Hold addr. Hold data Hold enables Hold, any slew
+========================== ====== ====== =========== ========== ============= ========== ========= ============ ==============
+Sample ring                slow   9.05   -0.60       -0.77      0.45          0.85       0.99      0.41         1.38
+Sample ring                fast   3.35   -0.18       -0.22      0.21          0.34       0.37      0.18         0.64
+Interference bank          slow   7.48   -0.60       -0.80      0.45          0.85       0.98      0.41         1.38
+Interference bank          fast   2.74   -0.18       -0.23      0.21          0.34       0.35      0.18         0.64
+Tap table                  slow   5.32   -0.60       -0.80      0.45          0.85       0.98      0.41         1.38
+Tap table                  fast   1.93   -0.18       -0.23      0.21          0.34       0.35      0.18         0.64
+Tap table above four lanes slow   6.62   -0.60       -0.80      0.45          0.85       0.98      0.41         1.38
+Tap table above four lanes fast   2.41   -0.18       -0.23      0.21          0.34       0.35      0.18         0.64
+User table                 slow   5.22   -0.60       -0.77      0.45          0.85       0.99      0.41         1.38
+User table                 fast   1.91   -0.18       -0.22      0.21          0.34       0.37      0.18         0.64
+========================== ====== ====== =========== ========== ============= ========== ========= ============ ==============
+
+A read into a register at the macro's pins takes 9.05 ns of the 11.11 ns period on the ring at the slow corner,
+leaving 2.06 ns for wire and register setup, and less on no other macro. We clock the SRAMs about 1 ns ahead of the
+registers around them, which adds that 1 ns to every read path. It also turns the data and mask hold of up to 1.38 ns
+at the slow corner into about 0.4 ns, and the cost falls on write setup, where over 9 ns are left. Hold buffers are
+still expected on data and mask inputs at the fast corner, where a clock advance built from buffers shrinks.
+
+The kit's SRAM fast view is at -55 C while the standard cells' fast view is at -40 C. Sign-off takes the kit's views as
+they are, so fast-corner paths that end at an SRAM pin mix the two temperatures.
+
+Floorplan outline
+=================
+
+Utilization is the standard-cell area without fill, tap or decap cells over the core area minus the macro area. The
+core is sized so that the scan-inserted base netlist reaches 50%, and the final drop lands near 54% in the same
+outline. At four lanes the macros take:
+
+============================= ====== ====================== ==================
+Role                          Count  Size (um)              Area (mm2)
+============================= ====== ====================== ==================
+Sample ring                   2      784.48 x 626.70        0.983
+Interference bank             4      685.49 x 385.37        1.057
+Tap table                     1      702.83 x 136.97        0.096
+User table                    1      784.48 x 118.78        0.093
+Total                         8                             2.229
+============================= ====== ====================== ==================
+
+With the estimate of 0.63 mm2 of cells, the core needs 2.229 + 2 x 0.63 = 3.49 mm2. A 2:1 rectangle of that area
+is 2,640 x 1,320 um, with 64% of it in macros. This is the first estimate. The floorplan script computes the core
+again from the synthesized cell area, and the outline is frozen with the base revision.
