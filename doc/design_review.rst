@@ -1,0 +1,191 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and reviewed again once the
+specification's first version stood. Each row gives the case that failed, how serious it was, what changed in the
+design (or why nothing did), and the run or check that covers it. Testbench runs that do not exist yet are marked
+planned, under the name they will have.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The history fill for a wide finger spread was not budgeted. At two chips per cycle, 32 users with fingers
+       255 chips apart need 55,792 cycles a slot, over the 54,000 available.
+     - Serious
+     - The regenerator fills at ``LANES`` chips per cycle, zero-tap fingers do not count in the spread, and the spread
+       is bounded at 252 chips. The budget table gives the worst slot.
+     - Planned: ``worst_case_budget`` (``slot_cycles`` at most 54,000); model test ``test_budget_rows``
+   * - DR-2
+     - A fixed regenerator rate starved five and six lanes (58,160 and 68,720 cycles a slot), and odd lane counts
+       have no constant select offset in a shift-register history.
+     - Serious
+     - The regenerator's rate follows ``LANES`` and the history is circular, indexed per position.
+     - Planned: synthesis at every ``LANES`` from 3 to 6; budget formula in the specification for each value
+   * - DR-3
+     - The next slot's long-code state was saved at the end of the second window's run, 8 + S/2 chips past the next
+       slot's start chip, so every later first window used a shifted code. A growing delay could not be followed.
+     - Serious
+     - The state is saved where the next slot's first pass starts for the current largest delay, together with that
+       delay, and the next slot steps forward or back by the change.
+     - Planned: ``delay_steps`` (delays that stay, grow and shrink, at the bound and beyond it); model tests
+       ``test_step_at_bound_keeps_state`` and ``test_step_beyond_bound_invalidates``
+   * - DR-4
+     - No frame timing reached the regenerator, and a 12-bit delay cannot express a user whose slot starts 2,048
+       chips or more into the cell's slot.
+     - Serious
+     - ``rx_frame_start``, a block frame counter, a per-user frame offset in 256-chip units, a reload at each user
+       frame start, and new users cleaned from their first frame start.
+     - Planned: ``frame_boundary`` (a user at a 2,304-chip offset across a frame boundary); model test
+       ``test_new_user_waits_for_its_frame_start``
+   * - DR-5
+     - With ``rst_n`` held low (an unused antenna), a core access held ARREADY low and stalled the master, and the
+       status register could not be read either.
+     - Serious
+     - During a core reset, core accesses get SLVERR with read data 0 at once and AXI-domain registers answer.
+     - Planned: ``core_reset_axi``
+   * - DR-6
+     - An asynchronous reset edge just before a capturing clock edge cleared launch or address flops inside a
+       capture or hold window, so another user's table word could be written.
+     - Serious
+     - Each reset pin goes through a synchronizer in its own domain, so both edges of every internal reset are timed.
+       The specification gives the outcome of each reset in each cycle of a register transfer.
+     - Planned: ``reset_cycles`` (resets at minimum length, alone and together, in each cycle of a transfer and
+       during table writes, every other table word compared with the model)
+   * - DR-7
+     - Only the interpolator cleared the banks, so power-up contents, an abandoned slot or a reset in mid-pass left
+       sums that the next slot subtracted again.
+     - Serious
+     - The first enabled user of a window writes instead of adding, and a window without an enabled user is not
+       cleaned.
+     - Planned: ``random_start`` and ``abandon_then_normal``; model test ``test_abandoned_slot_clears_states``
+   * - DR-8
+     - The tables did not fit the 690 um east column, and the free area lay in an east strip away from the combiner,
+       which reached 63% density.
+     - Serious
+     - A 785 um east column, the combiner in a centre channel between all four banks, and the streamer beside the
+       ring.
+     - ``scripts/check_floorplan.py``; planned: density map of the first global placement in ``runs/``
+   * - DR-9
+     - At a 256-chip spread one cycle's reads cover 258 chips, two more than the history.
+     - Minor
+     - Spread bound of 504 half-chips (252 chips).
+     - Planned: assertion on the spread in the regenerator; ``spread_limit``
+   * - DR-10
+     - The clock pins stood on the south edge in the port table and on the north edge in the floorplan text.
+     - Minor
+     - Clocks and resets on the south edge.
+     - ``scripts/check_floorplan.py`` (pin sides)
+   * - DR-11
+     - SRAM data and mask hold (1.03 to 1.21 ns at the slow corner, more at slow slews) was understated as the
+       address's 0.85 ns.
+     - Minor
+     - SRAM clocks about 1 ns early, hold buffers expected on data and mask at the fast corner. The specification's
+       SRAM table gives the kit's figures.
+     - Hold at the fast corner in sign-off
+   * - DR-12
+     - With write-back in place, a late window could not leave uncleaned as written.
+     - Minor
+     - Each word leaves as it stands in the ring, and the subtractor writes no word that has left. A window whose
+       first word has left is not cleaned at all.
+     - Planned: ``overrun_late``, compared with the model word by word
+   * - DR-13
+     - Nothing defined the output for the first 10,240 samples after a reset.
+     - Minor
+     - ``cln_valid`` stays low until 10,240 samples have been accepted from the first slot start.
+     - Planned: ``reset_cycles`` and ``first_output``; model test ``test_latency_and_untouched_without_users``
+   * - DR-14
+     - Slot k's chips can need bits that the decoder writes only after the user's slot ends, and no deadline was set.
+     - Minor
+     - Deadlines at the tap commit and 20,000 cycles after the slot end, three records kept, and the outcome of a
+       late write (the record as it stood) specified.
+     - Planned: ``decided_deadline`` and ``decided_late``
+   * - DR-15
+     - 32 users of four fingers can sum to 18 bits in a 16-bit bank word, and taps that already hold the gain would
+       count it twice.
+     - Minor
+     - Impulses in units of 1/64 sample LSB with saturation in user order, and taps defined as the normalized channel
+       with the gain folded in once per user.
+     - Planned: ``saturation``; model test ``test_saturation``
+   * - DR-16
+     - The user table's single port had no priority between the decided-bit writer, the regenerator and AXI.
+     - Minor
+     - The decided-bit writer first, then the regenerator with a holding register for its saves, then AXI.
+     - Planned: ``table_collisions``
+   * - DR-17
+     - The SRAMs' fast view is at -55 C while the cells' is at -40 C.
+     - Minor
+     - None in the design, because this is the kit as shipped. The specification notes it and sign-off takes the
+       kit's views.
+     - Fast-corner sign-off
+   * - DR-18
+     - E-TFCI, RSN and the happy bit are decided only after a subframe's last slot, too late for the first two slots.
+     - Open for the final drop
+     - The specification settles it: the final drop regenerates the E-DPCCH only in the third slot of each
+       subframe, from passes that start after the bits' deadline, and the decoder delivers the bits with
+       ``dec_slot = 2`` under that slot's deadline. The base reserves the fields and codes.
+     - Planned: the final drop's review and its runs for each TTI length
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A user symbol that crosses the slot end is only received up to 256 chips after it, so the decoder cannot
+       decide it by a tap commit that comes early, and the second window would subtract wrong chips.
+     - Serious
+     - Bits of a symbol that ends after the slot end are due 20,000 cycles after the slot end, and second-window
+       passes start no earlier. No such symbol has chips in the first window.
+     - Planned: ``crossing_bits`` (commit at the slot end, crossing bits written at 19,000 cycles)
+   * - 2
+     - The decided-bit port did not say which of the three slot records a write was for.
+     - Serious
+     - ``dec_slot[1:0]``, the user's slot number modulo 3, is a base port and selects the record.
+     - Planned: ``record_select``
+   * - 3
+     - Enable and state-valid bits kept in the user table's SRAM come up random after power-up and survive a reset,
+       so stale users ran with stale states.
+     - Serious
+     - One enable and one state-valid flop per user, with reset. Enabled users with zero taps still save their states.
+       After a reset or an abandoned slot a user stays invalid until its next frame start.
+     - Planned: ``random_start``; model test ``test_new_user_waits_for_its_frame_start``
+   * - 4
+     - A 64-chip step bound fails whenever the largest-delay finger fades out, which moves the largest delay by up to
+       252 chips in one slot.
+     - Serious
+     - The step bound is the legal spread, 252 chips. The worst slot at four lanes is 53,648 cycles. At five and six
+       lanes the worst row misses the budget by 40 and 224 cycles, so those values need the next user's setup
+       overlapped with the current pass.
+     - Planned: ``worst_case_budget`` and ``delay_steps``; model test ``test_budget_rows``
+   * - 5
+     - Halving the position minus the delay with the remainder dropped put each chip on two consecutive positions,
+       so the filter's output was not the raised-cosine waveform (5.7 sample LSBs off).
+     - Serious
+     - A finger adds nothing where the position minus its delay is odd, so impulses are one chip apart.
+     - Model tests ``test_estimate_follows_the_raised_cosine`` and ``test_check_fails_for_held_chips``;
+       planned: ``nominal``
+   * - 6
+     - A backward step from a state at a user frame start needs chips of the previous frame, which the generator
+       cannot reach by stepping back from its reload value.
+     - Minor
+     - A backward step across chip 0 loads the frame-end state (y constant, x a fixed linear map of the code number)
+       and steps back from there.
+     - Model test ``test_backward_step``; planned: ``delay_steps`` with a step back across a user frame start
