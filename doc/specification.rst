@@ -50,9 +50,9 @@ Samples and the sample ring
 ===========================
 
 A sample is 16 bits, ``{q[7:0], i[7:0]}``, two's complement. Four samples make a 64-bit ring word. Position ``n`` is
-stored in ring word ``m = (n div 4) mod 4096`` at bits ``[16 (n mod 4) + 15 : 16 (n mod 4)]``. Words alternate between the
-two ring SRAMs: word ``m`` lies in SRAM ``m mod 2`` at address ``(m div 2) mod 2048``. The ring holds 16,384 samples,
-3.2 slots, which covers the 10,240 samples of latency plus the slot being received and the margin for the streamer.
+stored in ring word ``m = (n div 4) mod 4096`` at bits ``[16 (n mod 4) + 15 : 16 (n mod 4)]``. Words alternate
+between the two ring SRAMs: word ``m`` lies in SRAM ``m mod 2`` at address ``(m div 2) mod 2048``. The ring holds
+16,384 samples, 3.2 slots, which covers the 10,240 samples of latency plus the slot being received and the margin for the streamer.
 
 The sample writer collects four samples and writes the whole word once, with every bit of the mask set. The ring is
 also read by the output streamer and read and written by the subtractor. The arbiter gives the writer priority, then
@@ -195,8 +195,8 @@ The interpolator is a fixed raised-cosine filter with roll-off 0.22 at two sampl
 ``h``   512   322   0     -98   0     49    0     -25   0
 ======= ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-The even taps away from the centre are zero, so the filter has nine multiplies. For a ring position ``p`` with bank
-words ``b``::
+The even taps away from the centre are zero, so the filter has nine multiplies. For window position ``p`` (8 to 2,567),
+with ``b`` the bank words of the window and ``sample`` the ring sample at position ``A + p``::
 
     y = sum over k of h[k] * b[p - k]
     estimate = (y + 2^14) >> 15
@@ -229,9 +229,10 @@ there. With ``dmax`` the largest active delay, the pass starts at the unwrapped 
 
     c_start = floor((A - dmax) / 2) - 256 o
 
-and runs to the chip ``floor((A + W - 1 - dmin) / 2) - 256 o``, where ``dmin`` is the smallest active delay.
-The regenerator first fills the 256-chip history with the spread at ``LANES`` chips per cycle, then keeps pace with the combiner at ``LANES / 2`` chips per cycle, while the combiner covers
-``LANES`` window positions per cycle. The pass costs at most::
+and runs to the chip ``floor((A + W - 1 - dmin) / 2) - 256 o``, where ``dmin`` is the smallest active delay. The
+regenerator first fills the 256-chip history with the spread at ``LANES`` chips per cycle, then keeps pace with the
+combiner at ``LANES / 2`` chips per cycle, while the combiner covers ``LANES`` window positions per cycle. The pass
+costs at most::
 
     ceil(S / (2 LANES)) + ceil(W / LANES) + 16 cycles
 
@@ -253,9 +254,9 @@ pass starts 2,560 chips after it, for the same ``dmax``. So:
 
 Chip indices are taken modulo 38,400, and the generators reload at chip 0 of every user frame, in a pass or in a step.
 
-The step is bounded at 252 chips, the legal spread, because a finger can appear or drop out between slots. A step
-beyond 252 chips is not made. The user is then held invalid as below, and the sticky ``STEP`` bit is set. The step
-costs at most ``ceil(252 / LANES)`` cycles per user and slot.
+The step is bounded at 252 chips, the legal spread, because a finger can appear or drop out between slots. A user
+whose state is not valid makes no step, and a step beyond 252 chips is not made. The user is then held invalid as
+below, and the sticky ``STEP`` bit is set. The step costs at most ``ceil(252 / LANES)`` cycles per user and slot.
 
 State validity
 --------------
@@ -624,8 +625,9 @@ Finger combiner
 
 From ``combine_start`` the combiner reads one row per cycle, ``ceil(W / LANES)`` rows in all. For lane ``l`` of row
 ``r`` and finger ``f`` it forms ``e = r LANES + l + finger_offset[f]``, skips the finger where ``e`` is odd, and
-otherwise reads history entry ``(e / 2) mod 256``, which holds pass chip ``e / 2``. It selects over two register stages, applies the
-chip signs to the folded taps, sums the four fingers and hands the row to the accumulator after a fixed pipeline delay.
+otherwise reads history entry ``(e / 2) mod 256``, which holds pass chip ``e / 2``. It selects over two register
+stages, applies the chip signs to the folded taps, sums the four fingers and hands the row to the accumulator after a
+fixed pipeline delay.
 
 ========================= ====== ================== ======================================================
 Signal                    Dir    Width              Meaning
