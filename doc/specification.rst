@@ -535,7 +535,7 @@ Signal                      Dir    Width Meaning
 ``*_ring_write_data``       in     64    Word to write
 ``*_ring_grant``            out    1     Pulse, combinational from the request flops (cycle ``t``)
 ``*_ring_read_valid``       out    1     Pulse in cycle ``t + 2``
-``ring_read_data``          out    64    Read data, shared, valid with the requester's read-valid
+``ring_read_data``          out    64    Read data for all requesters, valid with the read-valid
 =========================== ====== ===== ===================================================================
 
 Output streamer
@@ -646,7 +646,7 @@ Accumulator
 For each row the accumulator reads the banks at ``sum_address`` on port A (cycle ``t``), registers the read data at
 the pins (``t + 1``), adds with saturation (``t + 2``) and writes port B at the end of ``t + 2``. With ``sum_write`` it
 skips the read and writes the sum. ``accumulate_busy`` is high while a row is in these stages. The banks' port A is
-shared with the interpolator through ``bank_owner``.
+also used by the interpolator, as ``bank_owner`` selects.
 
 Interpolator and subtractor
 ---------------------------
@@ -682,7 +682,7 @@ User-table arbiter
 
 The single port serves the decided-bit writer first, the regenerator second and the register file last. Each requester
 has ``*_table_request`` (level), ``*_table_write``, ``*_table_address`` [7:0], ``*_table_write_data`` [63:0],
-``*_table_mask`` [63:0] (1 writes the bit), ``*_table_grant`` and ``*_table_read_valid``, with the read data shared in
+``*_table_mask`` [63:0] (1 writes the bit), ``*_table_grant`` and ``*_table_read_valid``, with the read data common to all in
 ``table_read_data`` [63:0]. The regenerator's state saves wait in its holding register until granted. The decoder may
 write at most one field every two cycles, so the others are never shut out.
 

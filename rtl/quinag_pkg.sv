@@ -1,4 +1,4 @@
-// Shared constants of the Quinag-PIC block
+// Common constants of the Quinag-PIC block
 package quinag_pkg;
 
   // Slot and frame timing
