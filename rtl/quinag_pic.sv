@@ -272,6 +272,7 @@ module quinag_pic #(
   ) u_register_file (
     .clk                       (clk),
     .reset_n                   (core_reset_n),
+    .scan_enable               (scan_en),
     .core_request              (core_request),
     .core_write                (core_write),
     .core_address              (core_address),

@@ -8,6 +8,7 @@ module register_file #(
 ) (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              scan_enable,
 
   // Handshake with the AXI slave
   input  logic              core_request,
@@ -85,7 +86,7 @@ module register_file #(
   logic [15:0]              late_count;
   logic [15:0]              abandon_count;
   logic [16:0]              slot_cycles_max;
-  logic [31:0]              pilot_table [PILOT_WORDS];
+  logic [PILOT_WORDS-1:0][3:0][7:0] pilot_table;
   logic [PILOT_WORDS-1:0]   pilot_select;
   logic                     slot_done_seen;
 
@@ -219,19 +220,29 @@ module register_file #(
   assign write_abandon = register_access && access_write && {access_address, 2'b00} == ADDRESS_ABANDON_COUNT;
   assign write_maximum = register_access && access_write && {access_address, 2'b00} == ADDRESS_SLOT_CYCLES_MAX;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      user_enable <= '0;
-    end else begin
-      for (int u = 0; u < USERS; u++) begin
-        if (u < 32 && write_enable0 && access_strobe[(u % 32) / 8]) begin
-          user_enable[u] <= access_data[u % 32];
-        end
-        if (u >= 32 && write_enable1 && access_strobe[(u % 32) / 8]) begin
-          user_enable[u] <= access_data[u % 32];
-        end
+  // Writable bytes
+  // Every byte of the enables and the pilot table has its own clock gate, opened by a write to it, so the bytes
+  // need no load multiplexers and the register file is stopped between accesses.
+  for (genvar b = 0; b < USERS / 8; b++) begin : g_enable_byte
+    logic       byte_clk;
+    logic [7:0] value;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((b < 4 ? write_enable0 : write_enable1) && access_strobe[b % 4]),
+      .scan_enable (scan_enable),
+      .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        value <= '0;
+      end else begin
+        value <= access_data[8 * (b % 4) +: 8];
       end
     end
+
+    assign user_enable[8 * b +: 8] = value;
   end
 
   // Counters
@@ -266,17 +277,27 @@ module register_file #(
   end
 
   // Pilot table
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int s = 0; s < PILOT_WORDS; s++) begin
-        pilot_table[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < PILOT_WORDS; s++) begin
-        if (register_access && access_write && pilot_select[s]) begin
-          pilot_table[s] <= (pilot_table[s] & ~strobe_mask) | (access_data & strobe_mask);
+  for (genvar s = 0; s < PILOT_WORDS; s++) begin : g_pilot_word
+    for (genvar b = 0; b < 4; b++) begin : g_pilot_byte
+      logic       byte_clk;
+      logic [7:0] value;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (register_access && access_write && pilot_select[s] && access_strobe[b]),
+        .scan_enable (scan_enable),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          value <= '0;
+        end else begin
+          value <= access_data[8 * b +: 8];
         end
       end
+
+      assign pilot_table[s][b] = value;
     end
   end
 
@@ -284,7 +305,7 @@ module register_file #(
     pilot_byte = '0;
     for (int s = 0; s < PILOT_WORDS; s++) begin
       if (pilot_slot == 4'(s)) begin
-        pilot_byte = pilot_table[s][8 * pilot_format +: 8];
+        pilot_byte = pilot_table[s][pilot_format];
       end
     end
   end
