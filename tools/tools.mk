@@ -1,0 +1,69 @@
+# Tool names, versions in use and the command line of each step.
+# The Makefile calls only the recipes below, so a change of tools stays in this folder.
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+VIEW_TOOL := openroad
+
+# Every run gets at most THREADS threads, pinned to CPUS.
+THREADS ?= 8
+CPUS ?= 0-7
+PINNED := taskset -c $(CPUS)
+
+# Synthesis
+# $(1) output folder, $(2) LANES override (empty keeps the RTL default), $(3) 1 to write the
+# equivalence reference and the stages beside the netlist
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* \
+  sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+define synthesize
+	@mkdir -p $(1)
+	env SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_LANES='$(2)' SYNTH_SDC='$(wildcard $(FUNC_SDC))' \
+	  SYNTH_SDC_DIR='$(SIGNOFF_HOME)' SYNTH_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' \
+	  SYNTH_LEFS='$(TECH_LEF) $(CELL_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	  SYNTH_OUT='$(1)' SYNTH_REFERENCE='$(3)' \
+	  $(PINNED) $(SYNTH_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	$(if $(filter 1,$(3)),$(PINNED) $(SYNTH_TOOL) ref --top $(TOP) $(if $(2),-G LANES=$(2)) \
+	  $(foreach lib,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW),--lib $(lib)) --remove-port scan_out --all-boxes \
+	  --findings $(1)/reference.findings -o $(1)/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; })
+endef
+
+# Layout steps
+# $(1) script, $(2) log file; the script reads its settings from the environment (flow/settings.tcl).
+# The timer only warns of a constraint that matches nothing, so the log is searched for those warnings
+# and the step fails on any.
+LAYOUT_UNMATCHED := '\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)'
+define layout
+	@mkdir -p $(dir $(2))
+	env $(FLOW_ENV) THREADS=$(THREADS) $(PINNED) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+	@if grep -E $(LAYOUT_UNMATCHED) $(2); then echo "constraints that match nothing, in $(2)"; exit 1; fi
+endef
+
+# Pictures, which the layout tool does not draw
+# $(1) script, $(2) log file
+define picture
+	@mkdir -p $(dir $(2))
+	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(PINNED) $(VIEW_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# Equivalence of a layout netlist with the RTL
+# $(1) netlist, $(2) work folder (a real path, not through the build link)
+EQUIV_BUDGET_S ?= 1500
+define prove
+	rm -rf $(2) && mkdir -p $(2)/in
+	env EQUIV_TOP='$(TOP)' EQUIV_RTL='$(RTL_FILES)' EQUIV_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' \
+	  EQUIV_NETLIST='$(1)' EQUIV_STAGES='$(SYNTH_DIR)/stages' EQUIV_WORK='$(2)' \
+	  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) PINNED='$(PINNED)' \
+	  SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tools/equiv.sh
+endef
+
+# Versions, for the run records
+define tool_versions
+	@{ $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; $(VIEW_TOOL) -version; } 2>&1 \
+	  | grep -v '^generated-by' > $(1)
+endef
