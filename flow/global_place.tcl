@@ -1,0 +1,21 @@
+# Global placement, then the scan chains by location
+
+source [file dirname [info script]]/settings.tcl
+load_stage 1_3_grid
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port buffers
+# Every port that switches gets a buffer at its pin; test_mode and scan_en, which the functional
+# constraints hold constant, are buffered with the scan enable tree later.
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -density $place_density
+save_stage 2_1_global_place
+source [file dirname [info script]]/density.tcl
+
+source [file dirname [info script]]/scan_stitch.tcl
+save_stage 2_2_scan_stitch
+write_verilog $flow_dir/2_2_scan_stitch.v
+
+source [file dirname [info script]]/checks.tcl

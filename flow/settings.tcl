@@ -1,0 +1,90 @@
+# Layout settings by stage, and the loading and saving that every stage repeats
+
+set top $::env(FLOW_TOP)
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# Floorplan
+# The core holds the scan-inserted netlist at 50% of the area that the macros leave free.
+set core_utilization 0.50
+set core_aspect 2.0
+set core_margin 10.08
+set site CoreSite
+set macro_edge_gap 10.0
+set macro_gap 20.0
+set macro_halo 10.0
+set pin_channel 100.0
+set back_gap 20.0
+set min_channel 100.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_edge_margin 15.0
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Routing layers
+# Metal1 carries the rails and the pins inside the cells; signals route up to Metal5.
+set signal_layers Metal2-Metal5
+
+# Placement
+set place_density 0.60
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn* sg13g2_einvn*}
+
+# Scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_ports {clk axi_aclk}
+set synchronized_inputs {rst_n axi_aresetn}
+
+# Timing report
+set report_paths 20
+
+proc read_kit {} {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(FLOW_RC)
+  set_dont_use $::layout_dont_use
+}
+
+proc load_stage {name} {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::flow_dir/$name.odb
+  read_constraints
+  set_routing_layers -signal $::signal_layers
+}
+
+proc save_stage {name} {
+  write_db $::flow_dir/$name.odb
+  write_def $::flow_dir/$name.def
+}
