@@ -67,3 +67,39 @@ define tool_versions
 	@{ $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; $(VIEW_TOOL) -version; } 2>&1 \
 	  | grep -v '^generated-by' > $(1)
 endef
+
+# Four-state simulation
+# The design starts with every flop and memory unknown, both resets are held for their minimum length,
+# and no control output may be unknown afterwards. fourstate-fails runs the same bench with no reset
+# and must fail, which shows that the bench can see an unknown output.
+FOURSTATE_DIR := $(BUILD)/fourstate
+FOURSTATE_SRAM_MODELS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+FOURSTATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(FOURSTATE_SRAM_MODELS)
+
+fourstate_goal := $(.DEFAULT_GOAL)
+
+.PHONY: fourstate fourstate-fails
+$(FOURSTATE_DIR)/files.f: $(RTL_FILES) tb/fourstate_tb.sv FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(RTL_FILES) tb/fourstate_tb.sv; printf -- '-v %s\n' $(FOURSTATE_MODELS); } > $@
+
+fourstate: $(FOURSTATE_DIR)/files.f
+	$(PINNED) poppy sim -f $< --top fourstate_tb --seed 1 > $(FOURSTATE_DIR)/fourstate.log 2>&1 \
+	  || { grep -v '^ *$$' $(FOURSTATE_DIR)/fourstate.log | tail -20; exit 1; }
+	@grep '^fourstate:' $(FOURSTATE_DIR)/fourstate.log
+
+fourstate-fails: $(FOURSTATE_DIR)/files.f
+	@if $(PINNED) poppy sim -f $< --top fourstate_tb --seed 1 +reset_cycles=0 \
+	  > $(FOURSTATE_DIR)/no_reset.log 2>&1; then \
+	  echo "the four-state bench passed without a reset"; exit 1; fi
+	@grep -q 'is unknown' $(FOURSTATE_DIR)/no_reset.log \
+	  || { tail -20 $(FOURSTATE_DIR)/no_reset.log; echo "the four-state bench failed for another reason"; exit 1; }
+	@echo "the four-state bench found unknown outputs without a reset, as it must"
+
+# Targets here must not become the default goal of the Makefile that includes this file.
+ifeq ($(fourstate_goal),)
+.DEFAULT_GOAL :=
+endif
