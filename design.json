@@ -1,0 +1,104 @@
+{
+  "top": "quinag_pic",
+  "files": [
+    "rtl/quinag_pkg.sv",
+    "rtl/axi_slave.sv",
+    "rtl/bank_sram.sv",
+    "rtl/clock_gate.sv",
+    "rtl/decided_writer.sv",
+    "rtl/register_file.sv",
+    "rtl/reset_sync.sv",
+    "rtl/slot_sequencer.sv",
+    "rtl/tap_sram.sv",
+    "rtl/tap_writer.sv",
+    "rtl/user_sram.sv",
+    "rtl/user_table_arbiter.sv",
+    "rtl/quinag_pic.sv",
+    "rtl/ring_sram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 22.222,
+      "target_ns": 22.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "quinag_pic_tb",
+    "files": [
+      "tb/quinag_pic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=worst",
+      "+test=delays",
+      "+test=saturation",
+      "+test=frame",
+      "+test=abandon",
+      "+test=decided",
+      "+test=core_reset",
+      "+test=resets",
+      "+test=collisions"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/quinag",
+  "macros": [
+    {
+      "name": "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+      "count": 2,
+      "role": "sample ring"
+    },
+    {
+      "name": "RM_IHPSG13_2P_256x32_c2_bm_bist",
+      "count": 1,
+      "role": "tap table"
+    },
+    {
+      "name": "RM_IHPSG13_1P_256x64_c2_bm_bist",
+      "count": 1,
+      "role": "user table"
+    },
+    {
+      "name": "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+      "count": 4,
+      "role": "interference banks"
+    }
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
