@@ -132,3 +132,63 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------------------------------------
+# Checks and continuous integration
+# ----------------------------------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/quinag_pic.toml
+PLACED_DEF := $(FLOW_DIR)/2_2_scan_stitch.def
+CHECK_DIR := $(BUILD)/checks
+CI_STEPS := ci-signoff gpl equiv early check-floorplan check-floorplan-fails fourstate fourstate-fails
+
+.PHONY: ci ci-signoff bench early check-floorplan check-floorplan-fails
+
+# Every step runs even after one has failed, so that one CI run reports them all. Steps that read the
+# placed layout are counted as failed, without a second attempt at the flow, once gpl has failed.
+# A failing own check whose name stands in signoff/pending is open, and one that passes must leave it.
+CI_AFTER_GPL := equiv early check-floorplan
+CI_PENDABLE := fourstate
+
+ci:
+	@passed=0; failed=0; open=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  case " $$failures " in *" gpl "*) case " $(CI_AFTER_GPL) " in *" $$step "*) \
+	    echo "==== $$step not run: gpl failed"; failed=$$((failed + 1)); failures="$$failures $$step"; continue;; \
+	  esac;; esac; \
+	  listed=no; \
+	  case " $(CI_PENDABLE) " in *" $$step "*) grep -q "^$$step[[:space:]]" signoff/pending 2> /dev/null && listed=yes;; esac; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    if [ $$listed = yes ]; then echo "==== $$step passed but stands in signoff/pending"; \
+	      failed=$$((failed + 1)); failures="$$failures $$step"; else passed=$$((passed + 1)); fi; \
+	  elif [ $$listed = yes ]; then echo "==== $$step open, as signoff/pending lists"; open=$$((open + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "==== $$step failed"; fi; \
+	done; \
+	echo "==== failed:$${failures:- none}; open: $$open"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench
+
+$(PLACED_DEF): $(FLOW_DIR)/2_2_scan_stitch.odb
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(PLACED_DEF)
+
+# A small DEF with a sample pin on the east edge must be rejected with the pin named.
+check-floorplan-fails:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/check_floorplan.py --only pins --pending /dev/null \
+	  tests/cases/floorplan/rx_pin_on_east_edge.def > $(CHECK_DIR)/rx_pin_on_east_edge.log 2>&1; then \
+	  echo "the floorplan check passed a DEF with a misplaced pin"; exit 1; fi
+	@grep -q 'rx_valid is on the east edge, not the west' $(CHECK_DIR)/rx_pin_on_east_edge.log \
+	  || { cat $(CHECK_DIR)/rx_pin_on_east_edge.log; echo "the floorplan check failed for another reason"; exit 1; }
+	@echo "the floorplan check rejected the misplaced pin, as it must"
