@@ -6,6 +6,7 @@
     "rtl/bank_sram.sv",
     "rtl/clock_gate.sv",
     "rtl/decided_writer.sv",
+    "rtl/finger_combiner.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",
     "rtl/slot_sequencer.sv",
