@@ -716,7 +716,7 @@ def case_abandon():
         3: block.SlotPlan(commit=False),
         5: block.SlotPlan(cleaned=(False, True)),
     }
-    traffic.commit_delays = {5: period - 300, 6: 12000, 7: 14000}
+    traffic.commit_delays = {5: period - 300, 6: period - 3200, 7: 14000}
     traffic.fast_tails = {7: 3000}
     traffic.either_windows = {(6, 0)}
     traffic.slot_flags[4 * block.SLOT_SAMPLES + 100] = True
@@ -775,6 +775,14 @@ def case_decided():
     check = cycle + 100
     traffic.axi_jobs.append((check, lambda: run.read_word(check, probe_user, 1, registers.decided_word(records))))
     traffic.table_checks = {slot: (0, 1, 2) for slot in range(slots)}
+    final = timing[slots - 2]["done"] + 400
+
+    def records_now():
+        words = record_words(traffic.decided_writes(traffic.result, traffic.timing), final, range(3))
+        for number in range(3):
+            run.read_word(final, number, 1, words[number])
+
+    traffic.axi_jobs.append((final, records_now))
     result = traffic.build(ready)
     overridden = {key[2] for key in traffic.overrides(result, traffic.timing, traffic.decided_writes(result,
                                                                                                     traffic.timing))}
@@ -953,6 +961,8 @@ def case_resets():
 
     # New traffic from the first cycle after the reset; an AXI reset alone in its second slot
     second = traffic_for(3)
+    for slot in second.taps:
+        second.taps[slot][2] = [(0, 0, 0)] * 4
     second.early_taps = True
     second.cycles = second.sample_cycles(inside)
     second.result = second.model_run()
