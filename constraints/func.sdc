@@ -69,7 +69,11 @@ set_output_delay {*}$core -min 0.0 $scan_out
 
 # Resets
 # rst_n and axi_aresetn have no fixed timing to either clock, and each feeds only the first flop of its own
-# synchronizer. We bound the wire to that flop instead of a clocked budget.
+# synchronizer. A nominal zero delay on its own clock keeps each port constrained for the timer, and the
+# bound below takes the place of the clocked check.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$bus 0.0 [get_ports axi_aresetn]
+# We bound the wire to the synchronizer's first flop instead of giving it a clocked budget.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n axi_aresetn}]
 # A hold check against an asynchronous pin has no meaning, since the synchronizer absorbs any edge.
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

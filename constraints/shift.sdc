@@ -61,7 +61,11 @@ set_output_delay {*}$bus -min 0.0 $axi_out
 
 # Resets
 # The tester holds both resets inactive while it shifts, and in test mode they reach every flop's reset pin
-# through the synchronizer bypass. We bound that tree to half the shift period instead of a clocked budget.
+# through the synchronizer bypass. A nominal zero delay keeps each port constrained for the timer, and the
+# bound below takes the place of the clocked check.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$bus 0.0 [get_ports axi_aresetn]
+# We bound the reset tree to half the shift period instead of giving it a clocked budget.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n axi_aresetn}]
 # Hold against a pin that stays still during shift has no meaning.
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
