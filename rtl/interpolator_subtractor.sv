@@ -355,12 +355,18 @@ module interpolator_subtractor
   end
 
   // Checks
-  // The sequencer must keep the clock on from the start pulse until it has seen clean_done.
-  a_clock_at_start: assert property (@(posedge clk) !clean_start || clean_enable);
-  a_clock_while_active: assert property (@(posedge clk) !(active || clean_done) || clean_enable);
-  a_one_window: assert property (@(posedge clk) !(clean_start && active));
-  a_word_aligned: assert property (@(posedge clk) !clean_start || clean_position[1:0] == 2'd0);
-  a_read_ahead: assert property (@(posedge clk)
-    !read_granted || 14'(step) <= 14'(4 * (WORDS - int'(reads_left))) + 14'(FIRST_ESTIMATE_STEP - 3));
+  // The sequencer must keep the clock on from the start pulse until it has seen clean_done, and a word's read
+  // must return before its first estimate.
+  always_ff @(posedge clk) begin
+    if (clean_start) begin
+      assert (clean_enable && !active && clean_position[1:0] == 2'd0);
+    end
+    if (active || clean_done) begin
+      assert (clean_enable);
+    end
+    if (read_granted) begin
+      assert (14'(step) <= 14'(4 * (WORDS - int'(reads_left))) + 14'(FIRST_ESTIMATE_STEP - 3));
+    end
+  end
 
 endmodule

@@ -118,7 +118,13 @@ module output_streamer
   end
 
   // The fetch of a word must come back before its first sample is sent, one cycle ahead at the full input rate.
-  a_fetch_at_once: assert property (@(posedge clk) !(stream_ring_request && !stream_ring_grant));
-  a_fetch_spacing: assert property (@(posedge clk) !(fetch && stream_ring_request));
+  always_ff @(posedge clk) begin
+    if (stream_ring_request) begin
+      assert (stream_ring_grant);
+    end
+    if (fetch) begin
+      assert (!stream_ring_request);
+    end
+  end
 
 endmodule

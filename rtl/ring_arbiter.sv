@@ -109,6 +109,11 @@ module ring_arbiter (
 
   assign ring_read_data = pin_data[read_memory_returned];
 
-  a_one_read: assert property (@(posedge clk) !(stream_ring_grant && subtract_ring_grant && !subtract_ring_write));
+  // Checks
+  always_ff @(posedge clk) begin
+    if (stream_ring_grant && subtract_ring_grant) begin
+      assert (subtract_ring_write);
+    end
+  end
 
 endmodule

@@ -136,6 +136,10 @@ module sample_writer
   end
 
   // The next sample overwrites the first lane at the end of the grant cycle, after the macro has taken the word.
-  a_writer_served: assert property (@(posedge clk) !(word_complete && write_ring_request && !write_ring_grant));
+  always_ff @(posedge clk) begin
+    if (word_complete && write_ring_request) begin
+      assert (write_ring_grant);
+    end
+  end
 
 endmodule
