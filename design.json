@@ -2,20 +2,25 @@
   "top": "quinag_pic",
   "files": [
     "rtl/quinag_pkg.sv",
-    "rtl/axi_slave.sv",
     "rtl/bank_sram.sv",
     "rtl/clock_gate.sv",
+    "rtl/accumulator.sv",
+    "rtl/axi_slave.sv",
     "rtl/decided_writer.sv",
     "rtl/finger_combiner.sv",
+    "rtl/interpolator_subtractor.sv",
+    "rtl/output_streamer.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/ring_sram.sv",
+    "rtl/ring_arbiter.sv",
+    "rtl/sample_writer.sv",
     "rtl/slot_sequencer.sv",
     "rtl/tap_sram.sv",
     "rtl/tap_writer.sv",
     "rtl/user_sram.sv",
     "rtl/user_table_arbiter.sv",
-    "rtl/quinag_pic.sv",
-    "rtl/ring_sram.sv"
+    "rtl/quinag_pic.sv"
   ],
   "inc": [],
   "clocks": [
