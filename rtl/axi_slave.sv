@@ -1,8 +1,8 @@
-// AXI4-Lite slave on axi_clk, the AXI-domain registers and the request side of the core handshake.
-// The slave takes one access at a time. It captures the address and data while the valids are high, raises the
-// ready for one cycle and answers its own registers on the edge that completes the handshake. A core-domain access
-// raises core_request and waits for core_acknowledge, which is safe without a synchronizer because axi_clk's edges
-// are clk edges. While the core is seen in reset, such an access is answered with SLVERR and read data 0.
+// The AXI4-Lite slave serves one access at a time on axi_clk and holds the AXI-domain registers. It captures the
+// address and data while the valids are high, raises the ready for one cycle and answers its own registers on the
+// edge that completes the handshake. A core-domain access raises core_request and waits for core_acknowledge, which
+// needs no synchronizer because every axi_clk edge is a clk edge, and it is answered with SLVERR and read data 0
+// while the core is seen in reset.
 module axi_slave #(
   parameter int LANES = 4
 ) (

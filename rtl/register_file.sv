@@ -1,7 +1,7 @@
-// Core-domain registers, the pilot table and AXI access to the user table.
-// An access from the AXI slave is captured on the first clk edge that sees core_request, carried out, and answered
+// The register file holds the core-domain registers and the pilot table, and reaches the user table for AXI. An
+// access from the AXI slave is captured on the first clk edge that sees core_request, carried out, and answered
 // with core_acknowledge, which stays high until the request falls. The capture keeps its own copy of the access, so
-// an AXI reset after that edge cannot cut a user-table write short. Events reach the AXI domain as toggles.
+// an AXI reset after that edge cannot cut a user-table write short.
 module register_file #(
   parameter int LANES = 4,
   localparam int USERS = quinag_pkg::users_for(LANES)

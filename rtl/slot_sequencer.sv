@@ -1,9 +1,8 @@
-// Slot schedule: commit, user passes and cleaning of the two windows, abandon and late rules.
-// A slot that has ended waits for its tap commit, which swaps the tap buffers and samples the user enables. Each
-// window then gets one pass per enabled user in ascending order, and once the accumulator has drained the
-// interpolator cleans it. Window 1 waits for the decided bits of symbols that cross the slot end. A commit that
-// comes while a slot runs abandons it after the pass or cleaning under way, and a slot that gets no commit before
-// the next slot ends is abandoned as well; both clear every user's state-valid bit.
+// The sequencer runs the slot schedule. A slot that has ended waits for its tap commit, which swaps the tap
+// buffers and samples the user enables, and each window then gets one pass per enabled user in ascending order
+// before the interpolator cleans it. Window 1 also waits for the decided bits of symbols that cross the slot end. A
+// commit that comes while a slot runs, or a slot end that finds the last slot still uncommitted, abandons that slot
+// and clears every user's state-valid bit.
 module slot_sequencer #(
   parameter int LANES = 4,
   localparam int USERS = quinag_pkg::users_for(LANES),
