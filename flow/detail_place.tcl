@@ -12,6 +12,10 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 detailed_placement
+
+# Setup repair on placed wires, with a margin for what routing adds
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 save_stage 3_detail_place
 write_verilog $flow_dir/3_detail_place.v
