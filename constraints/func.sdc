@@ -58,13 +58,13 @@ set_output_delay {*}$bus -max 9.0 $axi_out
 set_output_delay {*}$bus -min 0.0 $axi_out
 
 # Scan ports
-# The tester is not connected in functional mode. Zero external delays keep the chain ends timed without
-# claiming any of the period for them.
+# The tester is idle in functional mode. A nominal 1 ns outside each chain end keeps the ports timed
+# without taking much of the period from the chain's last flop, which can sit far from its pin.
 set scan_in [get_ports {scan_in[*]}]
-set_input_delay {*}$core -max 0.0 $scan_in
+set_input_delay {*}$core -max 1.0 $scan_in
 set_input_delay {*}$core -min 0.0 $scan_in
 set scan_out [get_ports {scan_out[*]}]
-set_output_delay {*}$core -max 0.0 $scan_out
+set_output_delay {*}$core -max 1.0 $scan_out
 set_output_delay {*}$core -min 0.0 $scan_out
 
 # Resets
