@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/accumulator.sv",
     "rtl/axi_slave.sv",
+    "rtl/chip_regenerator.sv",
     "rtl/decided_writer.sv",
     "rtl/finger_combiner.sv",
     "rtl/interpolator_subtractor.sv",
