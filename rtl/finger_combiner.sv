@@ -193,11 +193,11 @@ module finger_combiner
 
   // Read chips
   // A finger's lane 0 sits at half-chip position r LANES + offset from pass chip 0. Its first chip is that position
-  // rounded up and halved, and the parity tells which lanes see chips.
-  logic [3:0][11:0]            finger_position;
-  logic [3:0][11:0]            position_next;
-  logic [3:0][READS-1:0][10:0] read_chip;
-  logic [3:0]                  read_parity;
+  // rounded up and halved, and the parity tells which lanes see chips. Read k takes the chip k after the first, from
+  // a view of the history turned by k entries, so that every read selects by the same index.
+  logic [3:0][11:0] finger_position;
+  logic [3:0][11:0] position_next;
+  logic [3:0][10:0] read_chip;
 
   for (genvar finger = 0; finger < 4; finger++) begin : g_position
     assign position_next[finger] = combine_start ? 12'(finger_offset[finger]) : finger_position[finger] + 12'(LANES);
@@ -206,10 +206,20 @@ module finger_combiner
   always_ff @(posedge gated_clk) begin
     for (int finger = 0; finger < 4; finger++) begin
       finger_position[finger] <= position_next[finger];
-      read_parity[finger]     <= position_next[finger][0];
-      for (int read = 0; read < READS; read++) begin
-        read_chip[finger][read] <= 11'((position_next[finger] + 12'(2 * read + 1)) >> 1);
-      end
+      read_chip[finger]       <= 11'((position_next[finger] + 12'd1) >> 1);
+    end
+  end
+
+  logic [READS-1:0][HISTORY_CHIPS-1:0] turned_i;
+  logic [READS-1:0][HISTORY_CHIPS-1:0] turned_q;
+
+  for (genvar read = 0; read < READS; read++) begin : g_turn
+    if (read == 0) begin : g_straight
+      assign turned_i[read] = history_i;
+      assign turned_q[read] = history_q;
+    end else begin : g_turned
+      assign turned_i[read] = {history_i[read-1:0], history_i[HISTORY_CHIPS-1:read]};
+      assign turned_q[read] = {history_q[read-1:0], history_q[HISTORY_CHIPS-1:read]};
     end
   end
 
@@ -219,7 +229,7 @@ module finger_combiner
   logic                             stage1_write;
   logic [3:0]                       stage1_parity;
   logic [3:0][READS-1:0][3:0][1:0]  stage1_candidate;
-  logic [3:0][READS-1:0][1:0]       stage1_quarter;
+  logic [3:0][1:0]                  stage1_quarter;
   logic [3:0][READS-1:0]            stage1_live;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -231,17 +241,17 @@ module finger_combiner
   end
 
   always_ff @(posedge gated_clk) begin
-    stage1_row    <= read_row;
-    stage1_write  <= read_write;
-    stage1_parity <= read_parity;
+    stage1_row   <= read_row;
+    stage1_write <= read_write;
     for (int finger = 0; finger < 4; finger++) begin
+      stage1_parity[finger]  <= finger_position[finger][0];
+      stage1_quarter[finger] <= read_chip[finger][7:6];
       for (int read = 0; read < READS; read++) begin
-        stage1_quarter[finger][read] <= read_chip[finger][read][7:6];
-        stage1_live[finger][read]    <= live_found && read_chip[finger][read] >= live_from;
+        stage1_live[finger][read] <= live_found && read_chip[finger] + 11'(read) >= live_from;
         for (int quarter = 0; quarter < 4; quarter++) begin
           stage1_candidate[finger][read][quarter] <= {
-            history_q[{2'(quarter), read_chip[finger][read][5:0]}],
-            history_i[{2'(quarter), read_chip[finger][read][5:0]}]
+            turned_q[read][{2'(quarter), read_chip[finger][5:0]}],
+            turned_i[read][{2'(quarter), read_chip[finger][5:0]}]
           };
         end
       end
@@ -257,7 +267,7 @@ module finger_combiner
       logic [1:0] chip;
       logic       contributes;
 
-      assign chip        = stage1_candidate[finger][lane / 2][stage1_quarter[finger][lane / 2]];
+      assign chip        = stage1_candidate[finger][lane / 2][stage1_quarter[finger]];
       assign contributes = stage1_parity[finger] == 1'(lane % 2) && stage1_live[finger][lane / 2];
       assign term_i[lane][finger] = contributes ? tap_value[finger][{chip[0], chip[1]}] : '0;
       assign term_q[lane][finger] = contributes ? tap_value[finger][{chip[1], !chip[0]}] : '0;
@@ -298,10 +308,22 @@ module finger_combiner
     end
   end
 
+  // Lanes of the last row past the window are marked out. The others are always inside, so they need no flop.
+  if (LAST_LANES < LANES) begin : g_partial_row
+    logic sum_full;
+
+    always_ff @(posedge gated_clk) begin
+      sum_full <= stage2_row != 10'(ROWS - 1);
+    end
+
+    assign sum_lanes = {{(LANES - LAST_LANES){sum_full}}, {LAST_LANES{1'b1}}};
+  end else begin : g_full_rows
+    assign sum_lanes = '1;
+  end
+
   always_ff @(posedge gated_clk) begin
     sum_write   <= stage2_write;
     sum_address <= stage2_row;
-    sum_lanes   <= (stage2_row == 10'(ROWS - 1)) ? LANES'((1 << LAST_LANES) - 1) : '1;
     for (int lane = 0; lane < LANES; lane++) begin
       sum_i[lane] <= USER_SUM_BITS'($signed(pair_i[lane][0]) + $signed(pair_i[lane][1]));
       sum_q[lane] <= USER_SUM_BITS'($signed(pair_q[lane][0]) + $signed(pair_q[lane][1]));
