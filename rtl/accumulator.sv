@@ -4,7 +4,7 @@
 // port A one cycle after it arrives, its read data lands in the pin register a cycle later, the saturating add takes
 // the next cycle and port B writes the result in the cycle after. The first user of a window writes its sums without
 // the read. Port A is lent to the interpolator while bank_owner is set, and its read data reaches it from the same pin
-// registers.
+// registers. Only the last row can reach past the window, so the lanes to write follow from the row address.
 module accumulator
   import quinag_pkg::*;
 #(
@@ -30,6 +30,12 @@ module accumulator
 );
 
   localparam int WIDE_BITS = IMPULSE_BITS + 1;
+  localparam int ROWS = bank_rows_for(LANES);
+  localparam int LAST_LANES = WINDOW_SPAN - (ROWS - 1) * LANES;
+
+  function automatic logic [LANES-1:0] row_lanes(input logic [9:0] address);
+    return (address == 10'(ROWS - 1)) ? LANES'((1 << LAST_LANES) - 1) : '1;
+  endfunction
 
   // Clock gates
   // The pin registers also serve the interpolator's reads, which come while the datapath is stopped, so they have a
@@ -56,7 +62,6 @@ module accumulator
   logic                                 request_valid;
   logic                                 request_write;
   logic [9:0]                           request_address;
-  logic [LANES-1:0]                     request_lanes;
   logic [LANES-1:0][USER_SUM_BITS-1:0]  request_i;
   logic [LANES-1:0][USER_SUM_BITS-1:0]  request_q;
 
@@ -71,7 +76,6 @@ module accumulator
   always_ff @(posedge gated_clk) begin
     request_write   <= sum_write;
     request_address <= sum_address;
-    request_lanes   <= sum_lanes;
     request_i       <= sum_i;
     request_q       <= sum_q;
   end
@@ -85,7 +89,7 @@ module accumulator
       port_a_read    = clean_bank_read;
       port_a_address = clean_bank_address;
     end else begin
-      port_a_read    = (request_valid && !request_write) ? request_lanes : '0;
+      port_a_read    = (request_valid && !request_write) ? row_lanes(request_address) : '0;
       port_a_address = request_address;
     end
   end
@@ -102,7 +106,6 @@ module accumulator
   logic                                 wait_valid;
   logic                                 wait_write;
   logic [9:0]                           wait_address;
-  logic [LANES-1:0]                     wait_lanes;
   logic [LANES-1:0][USER_SUM_BITS-1:0]  wait_i;
   logic [LANES-1:0][USER_SUM_BITS-1:0]  wait_q;
 
@@ -117,7 +120,6 @@ module accumulator
   always_ff @(posedge gated_clk) begin
     wait_write   <= request_write;
     wait_address <= request_address;
-    wait_lanes   <= request_lanes;
     wait_i       <= request_i;
     wait_q       <= request_q;
   end
@@ -126,7 +128,6 @@ module accumulator
   logic                                 add_valid;
   logic                                 add_write;
   logic [9:0]                           add_address;
-  logic [LANES-1:0]                     add_lanes;
   logic [LANES-1:0][USER_SUM_BITS-1:0]  add_i;
   logic [LANES-1:0][USER_SUM_BITS-1:0]  add_q;
 
@@ -141,7 +142,6 @@ module accumulator
   always_ff @(posedge gated_clk) begin
     add_write   <= wait_write;
     add_address <= wait_address;
-    add_lanes   <= wait_lanes;
     add_i       <= wait_i;
     add_q       <= wait_q;
   end
@@ -172,7 +172,7 @@ module accumulator
     if (!reset_n) begin
       write_enable <= '0;
     end else begin
-      write_enable <= add_valid ? add_lanes : '0;
+      write_enable <= add_valid ? row_lanes(add_address) : '0;
     end
   end
 
@@ -219,13 +219,17 @@ module accumulator
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (port_a_read[lane]) begin
-        assert (!(wait_valid && wait_lanes[lane] && wait_address == port_a_address));
-        assert (!(add_valid && add_lanes[lane] && add_address == port_a_address));
+        assert (!(wait_valid && row_lanes(wait_address)[lane] && wait_address == port_a_address));
+        assert (!(add_valid && row_lanes(add_address)[lane] && add_address == port_a_address));
         assert (!(write_enable[lane] && write_address == port_a_address));
-        assert (!(bank_owner && request_valid && request_lanes[lane] && request_address == port_a_address));
+        assert (!(bank_owner && request_valid && row_lanes(request_address)[lane]
+                  && request_address == port_a_address));
       end
     end
     assert (!(bank_owner && request_valid));
+    if (sum_valid) begin
+      assert (sum_lanes == row_lanes(sum_address));
+    end
   end
 
 endmodule
