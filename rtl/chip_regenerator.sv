@@ -356,7 +356,11 @@ module chip_regenerator
   logic             pilots_done;
   logic [2:0][9:0]  slot_bits;
 
-  function automatic logic [9:0] dpcch_bits(input logic [1:0] format, input logic [7:0] pilot, input logic [4:0] record);
+  function automatic logic [9:0] dpcch_bits(
+    input logic [1:0] format,
+    input logic [7:0] pilot,
+    input logic [4:0] record
+  );
     logic [1:0] tfci;
     logic       fbi;
     logic [1:0] tpc;
@@ -408,8 +412,14 @@ module chip_regenerator
   end
 
   always_ff @(posedge gated_clk) begin
-    if (pilot_step != 2'd0 && !pilots_done) begin
-      slot_bits[pilot_step - 2'd1] <= dpcch_bits(slot_format, pilot_byte, pilot_record);
+    if (!pilots_done) begin
+      case (pilot_step)
+        2'd1:    slot_bits[0] <= dpcch_bits(slot_format, pilot_byte, pilot_record);
+        2'd2:    slot_bits[1] <= dpcch_bits(slot_format, pilot_byte, pilot_record);
+        2'd3:    slot_bits[2] <= dpcch_bits(slot_format, pilot_byte, pilot_record);
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -425,7 +435,7 @@ module chip_regenerator
   logic [15:0] saved_chip;
   logic [15:0] pass_chip;
   logic [12:0] step_delta;
-  logic [9:0]  largest_offset;
+  logic [8:0]  largest_offset;
   logic        delay_odd;
 
   assign spread        = largest_delay - smallest_delay;
@@ -452,7 +462,7 @@ module chip_regenerator
       pass_delay     <= (!any_active || spread_over) ? saved_delay : largest_delay;
       pass_chip      <= (!any_active || spread_over) ? saved_chip : frame_wrap(18'(base_chip) - 18'(largest_chips));
       step_delta     <= (!any_active || spread_over) ? '0 : 13'(saved_chips) - 13'(largest_chips);
-      largest_offset <= (!any_active || spread_over) ? '0 : 10'(spread);
+      largest_offset <= (!any_active || spread_over) ? '0 : 9'(spread);
     end
     for (int finger = 0; finger < 4; finger++) begin
       if (phase == SELECT) begin
@@ -485,12 +495,23 @@ module chip_regenerator
     initial_y = EXTENDED'(Y_INITIAL);
     for (int element = STATE_BITS; element < EXTENDED; element++) begin
       ahead_x[element]   = ahead_x[element - 25] ^ ahead_x[element - 22];
-      ahead_y[element]   = ahead_y[element - 25] ^ ahead_y[element - 24] ^ ahead_y[element - 23] ^ ahead_y[element - 22];
+      ahead_y[element]   = ahead_y[element - 25] ^ ahead_y[element - 24] ^ ahead_y[element - 23]
+                         ^ ahead_y[element - 22];
       initial_x[element] = initial_x[element - 25] ^ initial_x[element - 22];
       initial_y[element] = initial_y[element - 25] ^ initial_y[element - 24] ^ initial_y[element - 23]
                          ^ initial_y[element - 22];
     end
   end
+
+  // The 25 elements from offset on
+  function automatic logic [24:0] window_at(input logic [EXTENDED-1:0] elements, input logic [2:0] offset);
+    window_at = elements[24:0];
+    for (int start = 1; start <= LANES; start++) begin
+      if (offset == 3'(start)) begin
+        window_at = elements[start +: 25];
+      end
+    end
+  endfunction
 
   for (genvar element = 0; element < STATE_BITS; element++) begin : g_frame_end
     assign frame_end_x[element] = ^({1'b1, code_number} & FRAME_END_X_ROWS[element]);
@@ -525,17 +546,34 @@ module chip_regenerator
   logic [3:0]        symbol;
   logic [1:0]        slot_index;
   logic [9:0]        current_bits;
-  logic              following_first;
+  logic [9:0]        following_bits;
   logic              bit_now;
   logic              bit_after;
   logic [LANES-1:0]  new_i_sign;
   logic [LANES-1:0]  new_q_sign;
   logic [LANES-1:0]  new_live;
 
-  assign current_bits    = slot_bits[slot_index];
-  assign following_first = (slot_index == 2'd2) ? 1'b0 : slot_bits[slot_index + 2'd1][0];
-  assign bit_now         = current_bits[symbol];
-  assign bit_after       = (symbol == 4'd9) ? following_first : current_bits[symbol + 4'd1];
+  // Bit s of following_bits is the bit of the symbol after symbol s, the first of the next slot for s = 9.
+  always_comb begin
+    case (slot_index)
+      2'd0:    current_bits = slot_bits[0];
+      2'd1:    current_bits = slot_bits[1];
+      default: current_bits = slot_bits[2];
+    endcase
+    case (slot_index)
+      2'd0:    following_bits = {slot_bits[1][0], slot_bits[0][9:1]};
+      2'd1:    following_bits = {slot_bits[2][0], slot_bits[1][9:1]};
+      default: following_bits = {1'b0, slot_bits[2][9:1]};
+    endcase
+    bit_now   = 1'b0;
+    bit_after = 1'b0;
+    for (int index = 0; index < 10; index++) begin
+      if (symbol == 4'(index)) begin
+        bit_now   = current_bits[index];
+        bit_after = following_bits[index];
+      end
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_chip
     logic       odd;
@@ -546,7 +584,14 @@ module chip_regenerator
     assign odd       = chip_index[0] ^ 1'(lane % 2);
     assign dpcch_bit = (9'(chip_index[7:0]) + 9'(lane) >= 9'd256) ? bit_after : bit_now;
     assign reloaded  = wrap_near && 3'(lane) >= wrap_at;
-    assign code      = reloaded ? initial_code[3'(lane) - wrap_at] : ahead_code[lane];
+    always_comb begin
+      code = ahead_code[lane];
+      for (int first = 0; first <= lane; first++) begin
+        if (wrap_near && wrap_at == 3'(lane - first)) begin
+          code = initial_code[first];
+        end
+      end
+    end
 
     assign new_q_sign[lane] = dpcch_bit ^ code[0];
     assign new_i_sign[lane] = !(dpcch_bit ^ code[0] ^ odd ^ code[1]);
@@ -611,7 +656,8 @@ module chip_regenerator
     end
     for (int element = LANES - 1; element >= 0; element--) begin
       behind_x[element] = behind_x[element + 25] ^ behind_x[element + 3];
-      behind_y[element] = behind_y[element + 25] ^ behind_y[element + 1] ^ behind_y[element + 2] ^ behind_y[element + 3];
+      behind_y[element] = behind_y[element + 25] ^ behind_y[element + 1] ^ behind_y[element + 2]
+                        ^ behind_y[element + 3];
     end
   end
 
@@ -625,8 +671,10 @@ module chip_regenerator
 
   assign save_offset   = save_distance[1:0];
   assign save_reloaded = wrap_near && 3'(save_offset) >= wrap_at;
-  assign next_save_x   = save_reloaded ? initial_x[5'(3'(save_offset) - wrap_at) +: 25] : ahead_x[5'(save_offset) +: 25];
-  assign next_save_y   = save_reloaded ? initial_y[5'(3'(save_offset) - wrap_at) +: 25] : ahead_y[5'(save_offset) +: 25];
+  assign next_save_x   = save_reloaded ? window_at(initial_x, 3'(save_offset) - wrap_at)
+                                     : window_at(ahead_x, 3'(save_offset));
+  assign next_save_y   = save_reloaded ? window_at(initial_y, 3'(save_offset) - wrap_at)
+                                     : window_at(ahead_y, 3'(save_offset));
 
   // Generator state
   always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -648,11 +696,11 @@ module chip_regenerator
       code_x <= table_read_data[STATE_X_LSB +: 25];
       code_y <= table_read_data[STATE_Y_LSB +: 25];
     end else if (phase == STEP && step_back) begin
-      code_x <= behind_x[LANES - int'(back_move) +: 25];
-      code_y <= behind_y[LANES - int'(back_move) +: 25];
+      code_x <= window_at(behind_x, 3'(LANES) - 3'(back_move));
+      code_y <= window_at(behind_y, 3'(LANES) - 3'(back_move));
     end else if (phase == STEP || phase == FILL || phase == STREAM) begin
-      code_x <= move_reloaded ? initial_x[5'(3'(move) - wrap_at) +: 25] : ahead_x[5'(move) +: 25];
-      code_y <= move_reloaded ? initial_y[5'(3'(move) - wrap_at) +: 25] : ahead_y[5'(move) +: 25];
+      code_x <= move_reloaded ? window_at(initial_x, 3'(move) - wrap_at) : window_at(ahead_x, 3'(move));
+      code_y <= move_reloaded ? window_at(initial_y, 3'(move) - wrap_at) : window_at(ahead_y, 3'(move));
     end
   end
 
