@@ -1,9 +1,9 @@
-// Accumulator: read-add-write of the combiner's row sums into the interference banks
+// Accumulator, the read-add-write of the combiner's row sums into the interference banks
 //
-// Each lane owns one bank, and window position p sits in bank p mod LANES at address p div LANES. A row is read on
-// port A one cycle after it arrives, its read data lands in the pin register a cycle later, the saturating add takes
-// the next cycle and port B writes the result in the cycle after. The first user of a window writes its sums without
-// the read. Port A is lent to the interpolator while bank_owner is set, and its read data reaches it from the same pin
+// Each lane owns one bank, with window position p in bank p mod LANES at address p div LANES. A row is read on port A
+// the cycle after it arrives, its read data lands in the pin register a cycle later, the saturating add takes the next
+// cycle and port B writes the result in the cycle after, while the first user of a window writes without reading.
+// Port A is lent to the interpolator while bank_owner is set, and its read data reaches it from the same pin
 // registers. Only the last row can reach past the window, so the lanes to write follow from the row address.
 module accumulator
   import quinag_pkg::*;

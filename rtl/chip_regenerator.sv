@@ -1,11 +1,10 @@
-// Chip regenerator: a user's scrambled DPCCH chips for one pass, paced into the combiner's history
+// Chip regenerator for one pass of a user's DPCCH chips, paced into the combiner's history
 //
-// On pass_start we read the user's four taps and four table words, fold beta_c into the taps, find the largest delay
-// and the spread, and place the long-code generators at the pass's first chip, stepping them forward or back at
-// LANES chips per cycle where the largest delay moved since the saved state. We then fill the history with the chips
-// that row 0 needs at LANES chips per cycle, and from combine_start present in each cycle exactly the chips that the
-// next row adds. On the way we save the generator state 1,280 chips into the pass, which is where the next window's
-// pass (or the next slot's) starts for the same delay.
+// On pass_start we read the user's taps and table words, fold beta_c into the taps and place the long-code generators
+// at the pass's first chip, stepping them forward or back at LANES chips per cycle where the largest delay moved since
+// the saved state. We then fill the history with the chips that row 0 needs at LANES chips per cycle, and from
+// combine_start present in each cycle exactly the chips that the next row adds. On the way we save the generator state
+// 1,280 chips into the pass, where the next window's pass (or the next slot's) starts for the same delay.
 module chip_regenerator
   import quinag_pkg::*;
 #(
@@ -425,9 +424,8 @@ module chip_regenerator
 
   // Largest delay and spread
   // Without an active finger, or with the fingers spread too far, the pass keeps the saved delay and adds nothing.
-  // The saved delay is placed as soon as word 3 is in, and the largest one in the select cycle, in parallel with the
-  // spread check that chooses between them. The offsets and taps of a pass without fingers are set in the cycle
-  // after, so that the check does not feed them.
+  // Both delays are placed before the spread check chooses between them, and the offsets and taps of such a pass are
+  // set a cycle later, which keeps the check off their paths.
   logic [11:0] spread;
   logic        spread_over;
   logic [11:0] largest_chips;

@@ -1,12 +1,11 @@
-// Finger combiner: chip history, finger selects and the four-finger sums
+// Finger combiner with its chip history, finger selects and four-finger sums
 //
-// The regenerator writes a pass's chips into a circular history of 256 entries, indexed by pass chip number. From
-// combine_start we read one row of LANES window positions per cycle. Only positions at an even distance from a finger
-// carry an impulse, so the lanes of a row need at most ceil(LANES/2) consecutive chips per finger: we read those once
-// per finger, in two register stages (64 to 1, then 4 to 1), and steer them to the lanes. The chip signs then pick one
-// of the finger's four tap values (ti - tq, ti + tq and their negatives), and an adder tree sums the four fingers.
-// A pass turns live at most once, at the user's frame start, so we keep the first live chip's number instead of a
-// live bit per entry.
+// The regenerator writes each pass's chips into a circular history of 256 entries, indexed by pass chip number, and
+// from combine_start we read one row of LANES window positions per cycle. Only positions at an even distance from a
+// finger carry an impulse, so each finger needs at most ceil(LANES/2) consecutive chips per row, which we select in two
+// register stages (64 to 1, then 4 to 1) and steer to the lanes. The chip signs pick one of the finger's four tap
+// values (ti - tq, ti + tq and their negatives), and an adder tree sums the four fingers. Chips turn live at most once
+// in a pass, at the user's frame start, so we keep the first live chip's number instead of a live bit per entry.
 module finger_combiner
   import quinag_pkg::*;
 #(
