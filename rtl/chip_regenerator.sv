@@ -606,18 +606,21 @@ module chip_regenerator
   logic [7:0]            step_left;
   logic                  step_back;
   logic [COUNT_BITS-1:0] move;
+  logic [COUNT_BITS-1:0] step_move;
   logic [COUNT_BITS-1:0] back_move;
   logic                  move_reloaded;
+  logic                  frame_crossed;
   logic [EXTENDED-1:0]   behind_x;
   logic [EXTENDED-1:0]   behind_y;
-  logic signed [11:0]    save_distance;
   logic [12:0]           step_size;
+
+  assign step_move = (step_left > 8'(LANES)) ? COUNT_BITS'(LANES) : COUNT_BITS'(step_left);
 
   always_comb begin
     move = '0;
     case (phase)
       STEP: begin
-        move = (step_left > 8'(LANES)) ? COUNT_BITS'(LANES) : COUNT_BITS'(step_left);
+        move = step_move;
       end
       FILL: begin
         move = (fill_left > 9'(LANES)) ? COUNT_BITS'(LANES) : COUNT_BITS'(fill_left);
@@ -635,11 +638,13 @@ module chip_regenerator
     endcase
   end
 
+  // A move from chip 0 reloads without crossing into the next frame.
   assign move_reloaded = wrap_near && 3'(move) >= wrap_at;
+  assign frame_crossed = move_reloaded && chip_index != '0;
 
   always_comb begin
-    back_move = move;
-    if (chip_index != '0 && chip_index < 16'(move)) begin
+    back_move = step_move;
+    if (chip_index != '0 && chip_index < 16'(step_move)) begin
       back_move = COUNT_BITS'(chip_index);
     end
   end
@@ -659,15 +664,22 @@ module chip_regenerator
     end
   end
 
-  assign save_distance = 12'(SAVE_CHIP) - $signed({1'b0, pass_chips});
-  assign save_now      = phase == STREAM && !saved
-                      && save_distance >= 0 && save_distance < $signed(12'(move));
-
-  // The save falls in the stream, where a cycle moves at most (LANES + 1) / 2 chips.
+  // The save falls in the stream, where a cycle moves at most (LANES + 1) / 2 chips, so the save chip is one of the
+  // first few of the cycle. Comparing the chip count with constants keeps a subtractor off this path.
   logic [1:0] save_offset;
   logic       save_reloaded;
 
-  assign save_offset   = save_distance[1:0];
+  always_comb begin
+    save_now    = 1'b0;
+    save_offset = '0;
+    for (int offset = 0; offset < (LANES + 1) / 2; offset++) begin
+      if (pass_chips == 11'(SAVE_CHIP - offset) && int'(move) > offset) begin
+        save_now    = phase == STREAM && !saved;
+        save_offset = 2'(offset);
+      end
+    end
+  end
+
   assign save_reloaded = wrap_near && 3'(save_offset) >= wrap_at;
   assign next_save_x   = save_reloaded ? window_at(initial_x, 3'(save_offset) - wrap_at)
                                      : window_at(ahead_x, 3'(save_offset));
@@ -708,11 +720,7 @@ module chip_regenerator
     end else if (phase == STEP && step_back) begin
       chip_index <= (chip_index == '0) ? 16'(FRAME_CHIPS) - 16'(back_move) : chip_index - 16'(back_move);
     end else if (phase == STEP || phase == FILL || phase == STREAM) begin
-      if (chip_index + 16'(move) >= 16'(FRAME_CHIPS)) begin
-        chip_index <= chip_index + 16'(move) - 16'(FRAME_CHIPS);
-      end else begin
-        chip_index <= chip_index + 16'(move);
-      end
+      chip_index <= frame_crossed ? 16'(3'(move) - wrap_at) : chip_index + 16'(move);
     end
   end
 
@@ -744,7 +752,7 @@ module chip_regenerator
       chip_valid    <= '0;
       if (save_now) begin
         saved                 <= 1'b1;
-        pass_state_valid_next <= code_valid || (wrap_near && $signed(12'(wrap_at)) <= save_distance);
+        pass_state_valid_next <= code_valid || save_reloaded;
       end
       case (phase)
         IDLE: begin
@@ -769,7 +777,7 @@ module chip_regenerator
           end
         end
         STEP: begin
-          if (step_left == 8'(step_back ? back_move : move)) begin
+          if (step_left == 8'(step_back ? back_move : step_move)) begin
             phase <= FILL;
           end
         end
@@ -827,7 +835,7 @@ module chip_regenerator
         slot_index <= (slot_of(pass_chip[15:8]) == base_slot) ? 2'd1 : 2'd0;
       end
       STEP: begin
-        step_left <= step_left - 8'(step_back ? back_move : move);
+        step_left <= step_left - 8'(step_back ? back_move : step_move);
       end
       FILL, STREAM: begin
         fill_left  <= fill_left - 9'(move);
