@@ -1,5 +1,7 @@
 // Quinag-PIC top level: reset synchronizers, units and memories
-module quinag_pic #(
+module quinag_pic
+  import quinag_pkg::*;
+#(
   parameter int LANES = 4,
   localparam int USERS = quinag_pkg::users_for(LANES),
   localparam int USER_BITS = quinag_pkg::user_bits_for(LANES),
@@ -80,15 +82,33 @@ module quinag_pic #(
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
-  // Sample writer and streamer status
+  // Sample stream
+  logic        sample_accept;
+  logic [15:0] rx_position;
   logic        slot_end;
   logic [3:0]  slot_number;
   logic        slot_timed;
   logic        event_timing;
   logic        counting;
   logic        frame_known;
-  logic [3:0]  current_slot;
   logic        output_running;
+
+  // Ring
+  logic        write_ring_request;
+  logic [11:0] write_ring_word;
+  logic [63:0] write_ring_write_data;
+  logic        write_ring_grant;
+  logic        stream_ring_request;
+  logic [11:0] stream_ring_word;
+  logic        stream_ring_grant;
+  logic        stream_ring_read_valid;
+  logic        subtract_ring_request;
+  logic        subtract_ring_write;
+  logic [11:0] subtract_ring_word;
+  logic [63:0] subtract_ring_write_data;
+  logic        subtract_ring_grant;
+  logic        subtract_ring_read_valid;
+  logic [63:0] ring_read_data;
 
   // Sequencer
   logic                 tap_commit_seen;
@@ -122,6 +142,29 @@ module quinag_pic #(
   logic                 clean_late;
   logic                 bank_owner;
   logic                 clean_enable;
+
+  // Chips and sums
+  logic                                combine_start;
+  logic                                combine_write;
+  logic [3:0][9:0]                     finger_offset;
+  logic [3:0][FOLDED_TAP_BITS-1:0]     finger_tap_i;
+  logic [3:0][FOLDED_TAP_BITS-1:0]     finger_tap_q;
+  logic [LANES-1:0]                    chip_valid;
+  logic [7:0]                          chip_base;
+  logic [LANES-1:0]                    chip_i_sign;
+  logic [LANES-1:0]                    chip_q_sign;
+  logic [LANES-1:0]                    chip_live;
+  logic                                sum_valid;
+  logic                                sum_write;
+  logic [9:0]                          sum_address;
+  logic [LANES-1:0]                    sum_lanes;
+  logic [LANES-1:0][USER_SUM_BITS-1:0] sum_i;
+  logic [LANES-1:0][USER_SUM_BITS-1:0] sum_q;
+
+  // Interference banks
+  logic [LANES-1:0]    clean_bank_read;
+  logic [9:0]          clean_bank_address;
+  logic [LANES*32-1:0] bank_read_data;
 
   // Tables
   logic                        tap_read_enable;
@@ -162,6 +205,183 @@ module quinag_pic #(
   logic [3:0]  pilot_slot;
   logic [1:0]  pilot_format;
   logic [7:0]  pilot_byte;
+
+  // Sample writer, ring and output streamer
+  sample_writer u_sample_writer (
+    .clk                   (clk),
+    .reset_n               (core_reset_n),
+    .rx_valid              (rx_valid),
+    .rx_slot_start         (rx_slot_start),
+    .rx_frame_start        (rx_frame_start),
+    .rx_i                  (rx_i),
+    .rx_q                  (rx_q),
+    .sample_accept         (sample_accept),
+    .rx_position           (rx_position),
+    .slot_end              (slot_end),
+    .slot_number           (slot_number),
+    .slot_timed            (slot_timed),
+    .event_timing          (event_timing),
+    .counting              (counting),
+    .frame_known           (frame_known),
+    .write_ring_request    (write_ring_request),
+    .write_ring_word       (write_ring_word),
+    .write_ring_write_data (write_ring_write_data),
+    .write_ring_grant      (write_ring_grant)
+  );
+
+  ring_arbiter u_ring_arbiter (
+    .clk                      (clk),
+    .reset_n                  (core_reset_n),
+    .write_ring_request       (write_ring_request),
+    .write_ring_word          (write_ring_word),
+    .write_ring_write_data    (write_ring_write_data),
+    .write_ring_grant         (write_ring_grant),
+    .stream_ring_request      (stream_ring_request),
+    .stream_ring_word         (stream_ring_word),
+    .stream_ring_grant        (stream_ring_grant),
+    .stream_ring_read_valid   (stream_ring_read_valid),
+    .subtract_ring_request    (subtract_ring_request),
+    .subtract_ring_write      (subtract_ring_write),
+    .subtract_ring_word       (subtract_ring_word),
+    .subtract_ring_write_data (subtract_ring_write_data),
+    .subtract_ring_grant      (subtract_ring_grant),
+    .subtract_ring_read_valid (subtract_ring_read_valid),
+    .ring_read_data           (ring_read_data)
+  );
+
+  output_streamer u_output_streamer (
+    .clk                    (clk),
+    .reset_n                (core_reset_n),
+    .sample_accept          (sample_accept),
+    .rx_position            (rx_position),
+    .slot_end               (slot_end),
+    .stream_ring_request    (stream_ring_request),
+    .stream_ring_word       (stream_ring_word),
+    .stream_ring_grant      (stream_ring_grant),
+    .stream_ring_read_valid (stream_ring_read_valid),
+    .ring_read_data         (ring_read_data),
+    .output_running         (output_running),
+    .cln_valid              (cln_valid),
+    .cln_slot_start         (cln_slot_start),
+    .cln_i                  (cln_i),
+    .cln_q                  (cln_q)
+  );
+
+  // Chip regenerator, finger combiner and accumulator
+  chip_regenerator #(
+    .LANES (LANES)
+  ) u_chip_regenerator (
+    .clk                    (clk),
+    .reset_n                (core_reset_n),
+    .scan_enable            (scan_en),
+    .datapath_enable        (datapath_enable),
+    .pass_start             (pass_start),
+    .pass_user              (pass_user),
+    .pass_window            (pass_window),
+    .pass_write             (pass_write),
+    .pass_step              (pass_step),
+    .pass_window_position   (pass_window_position),
+    .pass_state_valid       (pass_state_valid),
+    .pass_done              (pass_done),
+    .pass_state_valid_next  (pass_state_valid_next),
+    .pass_step_over         (pass_step_over),
+    .pass_spread_over       (pass_spread_over),
+    .tap_write_buffer       (tap_write_buffer),
+    .tap_read_enable        (tap_read_enable),
+    .tap_read_address       (tap_read_address),
+    .tap_read_data          (tap_read_data),
+    .regen_table_request    (regen_table_request),
+    .regen_table_write      (regen_table_write),
+    .regen_table_address    (regen_table_address),
+    .regen_table_write_data (regen_table_write_data),
+    .regen_table_mask       (regen_table_mask),
+    .regen_table_grant      (regen_table_grant),
+    .regen_table_read_valid (regen_table_read_valid),
+    .table_read_data        (table_read_data),
+    .pilot_slot             (pilot_slot),
+    .pilot_format           (pilot_format),
+    .pilot_byte             (pilot_byte),
+    .combine_start          (combine_start),
+    .combine_write          (combine_write),
+    .finger_offset          (finger_offset),
+    .finger_tap_i           (finger_tap_i),
+    .finger_tap_q           (finger_tap_q),
+    .chip_valid             (chip_valid),
+    .chip_base              (chip_base),
+    .chip_i_sign            (chip_i_sign),
+    .chip_q_sign            (chip_q_sign),
+    .chip_live              (chip_live)
+  );
+
+  finger_combiner #(
+    .LANES (LANES)
+  ) u_finger_combiner (
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .scan_enable     (scan_en),
+    .datapath_enable (datapath_enable),
+    .combine_start   (combine_start),
+    .combine_write   (combine_write),
+    .finger_offset   (finger_offset),
+    .finger_tap_i    (finger_tap_i),
+    .finger_tap_q    (finger_tap_q),
+    .chip_valid      (chip_valid),
+    .chip_base       (chip_base),
+    .chip_i_sign     (chip_i_sign),
+    .chip_q_sign     (chip_q_sign),
+    .chip_live       (chip_live),
+    .sum_valid       (sum_valid),
+    .sum_write       (sum_write),
+    .sum_address     (sum_address),
+    .sum_lanes       (sum_lanes),
+    .sum_i           (sum_i),
+    .sum_q           (sum_q)
+  );
+
+  accumulator #(
+    .LANES (LANES)
+  ) u_accumulator (
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_enable        (scan_en),
+    .datapath_enable    (datapath_enable),
+    .sum_valid          (sum_valid),
+    .sum_write          (sum_write),
+    .sum_address        (sum_address),
+    .sum_lanes          (sum_lanes),
+    .sum_i              (sum_i),
+    .sum_q              (sum_q),
+    .accumulate_busy    (accumulate_busy),
+    .bank_owner         (bank_owner),
+    .clean_bank_read    (clean_bank_read),
+    .clean_bank_address (clean_bank_address),
+    .bank_read_data     (bank_read_data)
+  );
+
+  // Interpolator and subtractor
+  interpolator_subtractor #(
+    .LANES (LANES)
+  ) u_interpolator_subtractor (
+    .clk                      (clk),
+    .reset_n                  (core_reset_n),
+    .scan_enable              (scan_en),
+    .clean_enable             (clean_enable),
+    .clean_start              (clean_start),
+    .clean_position           (clean_position),
+    .clean_done               (clean_done),
+    .clean_late               (clean_late),
+    .clean_bank_read          (clean_bank_read),
+    .clean_bank_address       (clean_bank_address),
+    .bank_read_data           (bank_read_data),
+    .rx_position              (rx_position),
+    .subtract_ring_request    (subtract_ring_request),
+    .subtract_ring_write      (subtract_ring_write),
+    .subtract_ring_word       (subtract_ring_word),
+    .subtract_ring_write_data (subtract_ring_write_data),
+    .subtract_ring_grant      (subtract_ring_grant),
+    .subtract_ring_read_valid (subtract_ring_read_valid),
+    .ring_read_data           (ring_read_data)
+  );
 
   // Slot sequencer
   slot_sequencer #(
@@ -304,7 +524,7 @@ module quinag_pic #(
     .event_timing              (event_timing),
     .counting                  (counting),
     .frame_known               (frame_known),
-    .current_slot              (current_slot),
+    .current_slot              (slot_number),
     .output_running            (output_running),
     .pilot_slot                (pilot_slot),
     .pilot_format              (pilot_format),
