@@ -216,9 +216,10 @@ module accumulator
   // Checks
   // Rows of one pass use distinct addresses, and a pass lasts far longer than the pipeline, so a read never meets a
   // write still on its way to the same address. The banks have no bypass and would return the old word.
+  // Judged only out of reset, since the flops are unknown before it acts.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (port_a_read[lane]) begin
+      if (reset_n && port_a_read[lane]) begin
         assert (!(wait_valid && row_lanes(wait_address)[lane] && wait_address == port_a_address));
         assert (!(add_valid && row_lanes(add_address)[lane] && add_address == port_a_address));
         assert (!(write_enable[lane] && write_address == port_a_address));
@@ -226,8 +227,10 @@ module accumulator
                   && request_address == port_a_address));
       end
     end
-    assert (!(bank_owner && request_valid));
-    if (sum_valid) begin
+    if (reset_n) begin
+      assert (!(bank_owner && request_valid));
+    end
+    if (reset_n && sum_valid) begin
       assert (sum_lanes == row_lanes(sum_address));
     end
   end
