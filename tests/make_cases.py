@@ -1070,11 +1070,12 @@ def case_collisions():
         final[dec_slot][DECIDED_NAMES[code]] = bits & (1 if code == registers.FIELD_FBI else 3)
     traffic.extra_decided = stream
     writes = traffic.decided_writes(traffic.result, traffic.timing)
-    words = record_words(writes, begin, users)
+    commit = traffic.timing[1]["commit"]
+    words = record_words(writes, commit, users)
 
     def burst():
         result = traffic.result
-        run.write(begin, registers.user_table_address(stream_user, 1, 0), 0xA500, strobe=0x2)
+        run.write(commit + 8, registers.user_table_address(stream_user, 1, 0), 0xA500, strobe=0x2)
         count = 0
         while run.axi_free + 4 * AXI_TRANSFER_CYCLES < end:
             number = int(rng.integers(0, len(users)))
@@ -1082,23 +1083,23 @@ def case_collisions():
             if choice == 0:
                 value = int(rng.integers(0, 1 << 32))
                 address = registers.user_table_address(axi_user, int(rng.integers(0, 4)), int(rng.integers(0, 2)))
-                run.write(begin, address, value, flags=FLAG_SLOW_READY if count % 5 == 0 else 0)
-                run.read(begin, address, value)
+                run.write(commit + 8, address, value, flags=FLAG_SLOW_READY if count % 5 == 0 else 0)
+                run.read(commit + 8, address, value)
             elif choice == 1:
-                run.read_word(begin, number, 0, registers.config_word(users[number]))
+                run.read_word(commit + 8, number, 0, registers.config_word(users[number]))
             elif choice == 2:
-                run.read_word(begin, number, 1, words[number])
+                run.read_word(commit + 8, number, 1, words[number])
             elif choice == 3:
-                run.read(begin, registers.user_table_address(stream_user, 1, 0), 0xA500, 0xFF00)
+                run.read(commit + 8, registers.user_table_address(stream_user, 1, 0), 0xA500, 0xFF00)
             else:
                 word = 2 if choice == 4 else 3
                 before = traffic.states(result, 0, number)[word - 2]
                 after = traffic.states(result, 1, number)[word - 2]
                 if before[1] == after[1] and before[1] in (STATE_MASK, NEXT_STATE_MASK):
-                    run.either_word(begin, number, word, before[0], after[0])
+                    run.either_word(commit + 8, number, word, before[0], after[0])
             count += 1
 
-    traffic.axi_jobs.append((begin, burst))
+    traffic.axi_jobs.append((commit + 8, burst))
     after_check = traffic.timing[1]["done"] + 600
     expected = registers.decided_word(final) | 0xA500
     traffic.axi_jobs.append((after_check, lambda: run.read_word(after_check, stream_user, 1, expected)))
