@@ -1,4 +1,5 @@
-# Placement density map: cell area over row area in square bins, and its figures in the centre channel
+# Placement density map: cell area over row area in square bins, with its figures in the centre channel
+# and over the bins where the combiner holds most of the cell area
 
 set bin [expr {round(20.0 * $dbu)}]
 set core_box [$block getCoreArea]
@@ -27,6 +28,7 @@ foreach row [$block getRows] {
   spread [$row getBBox] 1 room
 }
 array set used {}
+array set unit_used {}
 set west 0
 set east [$core_box xMax]
 set middle [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
@@ -40,11 +42,15 @@ foreach inst [$block getInsts] {
   }
   if {![$inst isPlaced] || [$master isFiller]} { continue }
   spread [$inst getBBox] 1 used
+  if {[string match "$density_unit.*" [$inst getName]]} {
+    spread [$inst getBBox] 1 unit_used
+  }
 }
 
 set map [open $report_dir/density.csv w]
 puts $map "x_um,y_um,density"
 set centre {}
+set unit_bins {}
 foreach {key area} [array get room] {
   lassign [split $key ,] i j
   if {$area < 0.25 * $bin * $bin} { continue }
@@ -53,6 +59,7 @@ foreach {key area} [array get room] {
   set y [expr {([$core_box yMin] + ($j + 0.5) * $bin) / double($dbu)}]
   puts $map [format "%.1f,%.1f,%.4f" $x $y $density]
   if {$x * $dbu > $west && $x * $dbu < $east} { lappend centre $density }
+  if {[info exists unit_used($key)] && $unit_used($key) > 0.5 * $used($key)} { lappend unit_bins $density }
 }
 close $map
 
@@ -64,5 +71,12 @@ if {$count > 0} {
   puts $figures [format "centre_channel_mean %.3f" $mean]
   puts $figures [format "centre_channel_p90 %.3f" [lindex $centre [expr {int(0.9 * ($count - 1))}]]]
   puts $figures [format "centre_channel_max %.3f" [lindex $centre end]]
+}
+if {[llength $unit_bins] > 0} {
+  set unit_bins [lsort -real $unit_bins]
+  set count [llength $unit_bins]
+  puts $figures [format "${density_unit}_bins %d" $count]
+  puts $figures [format "${density_unit}_mean %.3f" [expr {[tcl::mathop::+ {*}$unit_bins] / $count}]]
+  puts $figures [format "${density_unit}_p90 %.3f" [lindex $unit_bins [expr {int(0.9 * ($count - 1))}]]]
 }
 close $figures

@@ -167,8 +167,18 @@ foreach place $places {
 }
 
 # Keep-outs
-# Rows stop a halo short of every macro, and the narrow gaps between neighbours get none.
+# Rows stop a halo short of every macro, and the narrow gaps between neighbours get none. Global
+# placement does not read the cut rows, so each halo also gets a placement blockage.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set core_box [$block getCoreArea]
+foreach place $places {
+  set box [[lindex $place 0] getBBox]
+  create_blockage -region [list \
+    [expr {max([um [$core_box xMin]], [um [$box xMin]] - $macro_halo)}] \
+    [expr {max([um [$core_box yMin]], [um [$box yMin]] - $macro_halo)}] \
+    [expr {min([um [$core_box xMax]], [um [$box xMax]] + $macro_halo)}] \
+    [expr {min([um [$core_box yMax]], [um [$box yMax]] + $macro_halo)}]]
+}
 
 # Pins by edge
 # West: samples into the ring band. East: cleaned samples at the channel below bank 1.

@@ -41,6 +41,7 @@ set signal_layers Metal2-Metal5
 # Placement
 set place_density 0.60
 set setup_margin 0.2
+set density_unit u_finger_combiner
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn* sg13g2_einvn*}
 
