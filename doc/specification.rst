@@ -12,8 +12,10 @@ The chip carries two copies of the block, one per antenna. This document fixes t
 checks and the structure that the RTL follows. The ports and registers are listed in the interface document, and
 the Python reference model in ``model/`` is bit-exact with every rule given here.
 
-The size is set by the parameter ``LANES`` (3 to 6, planned 4). The block cleans ``USERS = 8 * LANES`` users and
-has one interference bank per lane. Figures below are for ``LANES = 4`` unless a formula is given.
+The size is set by the parameter ``LANES``, which the RTL accepts from 3 to 6. The block cleans ``USERS = 8 * LANES``
+users and has one interference bank per lane. We build it with ``LANES = 4``. The first synthesis counted 30,864 cells
+at four lanes, close to the planned 31,000, and four lanes keep the floorplan's eight SRAMs. The counts at three, five
+and six lanes go to ``runs/`` as they are made. Figures below are for ``LANES = 4`` unless a formula is given.
 
 Timing terms
 ============
