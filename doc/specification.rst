@@ -58,9 +58,11 @@ between the two ring SRAMs: word ``m`` lies in SRAM ``m mod 2`` at address ``(m 
 
 The sample writer collects four samples and writes the whole word once, with every bit of the mask set. The ring is
 also read by the output streamer and read and written by the subtractor. The arbiter gives the writer priority, then
-the streamer, then the subtractor. The writer and the streamer each need one access per four samples and the
-subtractor two per four positions, so no requester waits more than two cycles, and the interleave spreads every
-requester over both SRAMs.
+the streamer, then the subtractor. Each SRAM serves one requester per cycle, but only one read is granted per cycle,
+because the read data of both SRAMs returns on one bus. A subtractor read therefore waits for a streamer read even
+when the two are for different SRAMs. The writer and the streamer each need one access per four samples and never
+meet in one cycle, so both are served at once. The subtractor needs two accesses per four positions and waits at most
+two cycles.
 
 Users, chips and positions
 ==========================
@@ -310,18 +312,23 @@ because the frame timing was unknown when it started, swaps the buffers and does
 counted as abandoned.
 
 The interpolator runs between and after the windows because it reads the same banks. Each cleaning costs 2,560 cycles
-plus up to 120 for the filter pipeline and ring arbitration.
+plus up to 120 for the filter pipeline and ring arbitration. A cleaning took 2,586 cycles, measured in the RTL unit
+simulation.
 
 Late and abandoned slots
 ------------------------
 
 Cleaned sample ``n`` leaves when input sample ``n + 10,240`` is accepted, whatever the state of its window. A ring word
 ``m`` has *left* once input sample ``4 m + 10,232`` has been accepted, two words ahead of its first output, and the
-streamer may read it from then on. The subtractor writes no word that has left:
+streamer may read it from then on. The subtractor writes no word that has left. It compares a registered copy of the
+input position, so it gives word ``m`` up once input sample ``4 m + 10,230`` has been accepted, two samples before the
+word leaves:
 
-* A window's cleaning starts only if its first word has not left. Otherwise the window is not cleaned at all.
-* Once started, a cleaning skips any word that has left. At the nominal sample rate this cannot happen, because the
-  subtractor writes a word every four cycles and the streamer takes one every 47.
+* A window's cleaning starts only if its first word has not been given up. Otherwise the window is not cleaned at all.
+* Once started, a cleaning skips any word that has been given up. The first write-back comes about 27 cycles after
+  the cleaning starts, so a cleaning that starts less than about 30 cycles before its first word is given up loses its
+  first words. Apart from that, no word is lost at the nominal sample rate, because the subtractor writes a word every
+  four cycles and the streamer takes one every 47.
 * A slot in which any word of an enabled window was not written back is late. The sticky ``LATE`` bit is set and
   ``LATE_COUNT`` counts it.
 
@@ -516,17 +523,22 @@ Signal                   Dir    Width Meaning
 ``sample_accept``        out    1     Pulse: a sample was counted, one cycle after it was on the ``rx`` pins
 ``rx_position``          out    16    Position of the next sample to be counted, modulo 65,536
 ``slot_end``             out    1     Pulse with ``sample_accept`` of the first sample of a new slot
-``slot_number``          out    4     Number of the slot that has just ended
+``slot_number``          out    4     Number of the slot being received, still the ended one with ``slot_end``
 ``slot_timed``           out    1     With ``slot_end``: the frame timing was known when that slot started
 ``event_timing``         out    1     Pulse: a flag disagreed with the counters
 ======================== ====== ===== =======================================================================
+
+``sample_accept`` and ``slot_end`` are gates on the port flops, not flops, so that the other units see a sample in the
+cycle after it was on the pins.
 
 Ring arbiter
 ------------
 
 The arbiter serves three requesters, in this order of priority: the writer (``write_ring_*``), the streamer
-(``stream_ring_*``) and the subtractor (``subtract_ring_*``). Each has the same signals. Word ``m`` goes to SRAM
-``m mod 2``, and both SRAMs can serve different requesters in the same cycle.
+(``stream_ring_*``) and the subtractor (``subtract_ring_*``). The writer only writes, so it has no ``write_ring_write``
+or ``write_ring_read_valid``, and the streamer only reads, so it has no ``stream_ring_write`` or
+``stream_ring_write_data``. Word ``m`` goes to SRAM ``m mod 2``. Both SRAMs can serve different requesters in the same
+cycle, but at most one of them reads, since the read data comes back on the one ``ring_read_data`` bus.
 
 =========================== ====== ===== ===================================================================
 Signal                      Dir    Width Meaning
@@ -543,8 +555,9 @@ Signal                      Dir    Width Meaning
 Output streamer
 ---------------
 
-The streamer counts accepted samples from ``sample_accept``, prefetches ring words once they have left (input sample
-``4 m + 10,232`` accepted) and drives the ``cln_*`` outputs through a pipeline of ``OUTPUT_DELAY`` stages in all,
+The streamer counts accepted samples from ``sample_accept`` and fetches ring word ``m`` when input sample
+``4 m + 10,236`` is counted, after the word has left and after the last sample of word ``m - 2`` has gone out. It keeps
+two word buffers, and it drives the ``cln_*`` outputs through a pipeline of ``OUTPUT_DELAY`` stages in all,
 counted from the ``rx`` input flop, so that the output stages can be spread toward the east edge.
 
 Slot sequencer
@@ -576,7 +589,8 @@ Signal                       Dir    Width          Meaning
 ``clean_late``               in     1              With ``clean_done``: a word was not written back
 ``bank_owner``               out    1              0: the accumulator uses port A of the banks, 1: the interpolator
 ``datapath_enable``          out    1              Clock-gate enable for combiner, accumulator, regenerator
-``clean_enable``             out    1              Clock-gate enable for the interpolator and subtractor
+``clean_enable``             out    1              Clock-gate enable for the interpolator and subtractor, high
+                                                    from the ``clean_start`` cycle through the ``clean_done`` cycle
 ============================ ====== ============== ================================================================
 
 The sequencer starts the next pass one cycle after ``pass_done``, and a cleaning once ``pass_done`` of the window's
@@ -656,7 +670,8 @@ Interpolator and subtractor
 On ``clean_start`` the interpolator reads window positions 0 to 2,575 in order, one per cycle, from bank ``p mod
 LANES`` at address ``p div LANES`` on port A. A 17-tap filter forms the estimate for positions 8 to 2,567, which are
 the window's 2,560 cleaned positions. The subtractor reads each ring word, subtracts its four estimates with
-saturation and writes it back, unless the word has left. It raises ``clean_done`` after the last write is granted.
+saturation and writes it back, unless it has given the word up under the rule for late slots. It raises
+``clean_done`` after the last write is granted.
 
 ========================= ====== ================== ======================================================
 Signal                    Dir    Width              Meaning
