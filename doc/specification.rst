@@ -170,8 +170,9 @@ impulse scale, 1/64 of a sample LSB, and lies in -1,020 to 1,018 (11 bits).
 
 A finger whose raw tap has ``I = Q = 0`` is inactive. The *spread* ``S`` is the largest minus the smallest delay of
 the active fingers, in half-chips. ``S`` must not exceed 504 (252 chips), the span that one cycle's reads can reach in
-the 256-chip history at six lanes. A pass whose active fingers exceed it treats all four taps as zero, and sets the
-sticky ``SPREAD`` bit. A user with no active finger keeps the delay of its saved state for its timing.
+the 256-chip history at six lanes. A pass whose active fingers exceed it, in either window, treats all four taps as
+zero and sets the sticky ``SPREAD`` bit. It is then timed like a pass without an active finger. A user with no active
+finger keeps the delay of its saved state for its timing, so its window 0 pass makes no step.
 
 Impulses
 --------
@@ -240,7 +241,8 @@ costs at most::
 
     ceil(S / (2 LANES)) + ceil(W / LANES) + 16 cycles
 
-where the 16 cycles cover the table reads and setup.
+where the 16 cycles cover the table reads and setup. The RTL unit simulation measured about 13 of them per pass, and
+up to 3 more when the decided-bit writer takes the user table at its full rate.
 
 Long-code states and save points
 --------------------------------
@@ -259,8 +261,8 @@ pass starts 2,560 chips after it, for the same ``dmax``. So:
 Chip indices are taken modulo 38,400, and the generators reload at chip 0 of every user frame, in a pass or in a step.
 
 The step is bounded at 252 chips, the legal spread, because a finger can appear or drop out between slots. A user
-whose state is not valid makes no step, and a step beyond 252 chips is not made. The user is then held invalid as
-below, and the sticky ``STEP`` bit is set. The step costs at most ``ceil(252 / LANES)`` cycles per user and slot.
+whose state is not valid makes no step and never sets ``STEP``. A step beyond 252 chips is not made. The user is then
+held invalid as below, and the sticky ``STEP`` bit is set. The step costs at most ``ceil(252 / LANES)`` cycles per user and slot.
 
 State validity
 --------------
@@ -483,10 +485,10 @@ them.
 SRAM access timing
 ------------------
 
-All SRAM users follow the same pipeline. A request that is granted in cycle ``t`` is loaded into the macro's input
-flops at the end of ``t``. The macro reads or writes at its clock edge in cycle ``t + 1``, and the read data is in the
-pin register at the end of ``t + 1``, so it can be used in cycle ``t + 2``. Each requester gets its own read-valid
-pulse in cycle ``t + 2``.
+All SRAM users follow the same pipeline. In the cycle ``t`` in which a request is granted, the requester's flops
+drive the macro's address, data and enables through one multiplexer level, and the macro reads or writes at its clock
+edge at the end of ``t``, which comes about 1 ns early. The read data is in the pin register at the end of ``t + 1``,
+so it can be used in cycle ``t + 2``. Each requester gets its own read-valid pulse in cycle ``t + 2``.
 
 Units
 -----
@@ -581,7 +583,8 @@ Signal                       Dir    Width          Meaning
 ``pass_done``                in     1              Pulse from the regenerator
 ``pass_state_valid_next``    in     1              With ``pass_done``: new state-valid bit
 ``pass_step_over``           in     1              With ``pass_done``: the step exceeded 252 chips
-``pass_spread_over``         in     1              With ``pass_done``: the spread exceeded 504 half-chips
+``pass_spread_over``         in     1              With ``pass_done``: the spread exceeded 504 half-chips (either
+                                                    window)
 ``accumulate_busy``          in     1              The accumulator still has sums in flight
 ``clean_start``              out    1              Pulse: clean the window below
 ``clean_position``           out    16             Position of the window's first cleaned sample, modulo 65,536
@@ -594,7 +597,9 @@ Signal                       Dir    Width          Meaning
 ============================ ====== ============== ================================================================
 
 The sequencer starts the next pass one cycle after ``pass_done``, and a cleaning once ``pass_done`` of the window's
-last pass has come and ``accumulate_busy`` is low. Its events to the register file are listed there.
+last pass has come and ``accumulate_busy`` is low. ``pass_done`` comes in the cycle of the pass's last chips. The
+combiner reads the last row in the next cycle, and the accumulator writes it about 8 cycles after ``pass_done``. Rows
+follow each other without a gap, so ``accumulate_busy`` stays high until that write. Its events to the register file are listed there.
 
 Chip regenerator
 ----------------
@@ -607,8 +612,10 @@ mid-slot or next-slot state back through a holding register.
 ============================ ====== ======================= =======================================================
 Signal                       Dir    Width                   Meaning
 ============================ ====== ======================= =======================================================
+``tap_write_buffer``         in     1                       From the sequencer, taken at ``pass_start``
 ``tap_read_enable``          out    1                       Tap table port B
-``tap_read_address``         out    TAP_ADDRESS_BITS        ``{read buffer, user, finger}``
+``tap_read_address``         out    TAP_ADDRESS_BITS        ``{read buffer, user, finger}``, the read buffer being
+                                                            the one that ``tap_write_buffer`` does not name
 ``tap_read_data``            in     32                      From the pin register
 ``regen_table_*``            both                           User-table requester, see below
 ``pilot_slot``               out    4                       Slot number for the pilot lookup
@@ -617,8 +624,9 @@ Signal                       Dir    Width                   Meaning
 ``combine_start``            out    1                       Pulse: the history holds every chip of row 0
 ``combine_write``            out    1                       With ``combine_start``: write instead of add
 ``finger_offset``            out    4 x 10                  ``dmax - d + ((A - dmax) mod 2)``, in half-chips
-``finger_tap_i``             out    4 x 11                  Folded tap, zero for an inactive finger
-``finger_tap_q``             out    4 x 11                  Folded tap, zero for an inactive finger
+``finger_tap_i``             out    4 x 11                  Folded tap, zero for an inactive finger and for every
+                                                            finger of a pass beyond the spread bound
+``finger_tap_q``             out    4 x 11                  Folded tap, zero likewise
 ``chip_valid``               out    LANES                   Chips present this cycle, contiguous from bit 0
 ``chip_base``                out    8                       History entry of chip 0, its pass chip index mod 256
 ``chip_i_sign``              out    LANES                   I sign of each chip (1 for -1)
@@ -626,8 +634,8 @@ Signal                       Dir    Width                   Meaning
 ``chip_live``                out    LANES                   0: the chip adds nothing (state not yet valid)
 ============================ ====== ======================= =======================================================
 
-Pass chip ``j`` is the user's chip ``c_start + j``. The finger offsets and taps are stable from ``combine_start`` to
-the end of the pass. Chips are written into the history at the end of the cycle in which they are presented.
+Pass chip ``j`` is the user's chip ``c_start + j``. The combiner takes the finger offsets and taps in the
+``combine_start`` cycle, so they need to be valid only then. Chips are written into the history at the end of the cycle in which they are presented.
 
 The regenerator paces the chips without a handshake. Before ``combine_start`` it writes every chip that row 0
 needs, at up to ``LANES`` chips per cycle. Row ``r`` of the pass covers window positions ``r LANES`` to
@@ -651,7 +659,7 @@ Signal                    Dir    Width              Meaning
 ``sum_valid``             out    1                  A row of sums
 ``sum_write``             out    1                  Write instead of add (first enabled user)
 ``sum_address``           out    10                 Bank address, the row number ``r``
-``sum_lanes``             out    LANES              Lanes inside the window (the last row may be partial)
+``sum_lanes``             out    LANES              Lanes inside the window (all lanes but in the last row)
 ``sum_i``                 out    LANES x 14         Sum of the four fingers, I
 ``sum_q``                 out    LANES x 14         Sum of the four fingers, Q
 ========================= ====== ================== ======================================================
@@ -659,10 +667,12 @@ Signal                    Dir    Width              Meaning
 Accumulator
 -----------
 
-For each row the accumulator reads the banks at ``sum_address`` on port A (cycle ``t``), registers the read data at
-the pins (``t + 1``), adds with saturation (``t + 2``) and writes port B at the end of ``t + 2``. With ``sum_write`` it
-skips the read and writes the sum. ``accumulate_busy`` is high while a row is in these stages. The banks' port A is
-also used by the interpolator, as ``bank_owner`` selects.
+A row that comes with ``sum_valid`` in cycle ``t`` is read from the banks at ``sum_address`` on port A in cycle
+``t + 1``. Its read data is in the pin registers at the end of ``t + 2``, the saturating add is made in ``t + 3``, and
+port B writes the result in ``t + 4``. With ``sum_write`` the accumulator skips the read and writes the sum.
+``accumulate_busy`` is high while a row is in these stages. Only the last row can reach past the window, so the
+accumulator takes the lanes to write from ``sum_address`` and checks with an assertion that ``sum_lanes`` agrees,
+which makes ``sum_lanes`` redundant. The banks' port A is also used by the interpolator, as ``bank_owner`` selects.
 
 Interpolator and subtractor
 ---------------------------
