@@ -288,8 +288,7 @@ class Block:
         if active:
             spread = max(f.delay for f in active) - min(f.delay for f in active)
             if spread > SPREAD_LIMIT:
-                if window == 0:
-                    events.append((slot, "spread"))
+                events.append((slot, "spread"))
                 active = []
                 spread = 0
         if active:

@@ -268,6 +268,30 @@ class Behaviour(unittest.TestCase):
         self.assertNotIn((3, "step"), result.events)
         self.assertTrue(result.valid_after_slot[3][0])
 
+    def test_spread_beyond_bound_in_both_windows(self):
+        model, samples, taps, decided = scenario(5, users=1, slots=5, offsets=[0])
+        for slot in taps:
+            taps[slot][0] = [(50, 50, 100)] * 4
+        taps[3][0][3] = (50, 50, 100 + 506)
+        result = model.run(*samples, taps, decided=decided, enables={0: {0}}, keep_banks=True)
+        self.assertEqual(result.events.count((3, "spread")), 2)
+        self.assertNotIn((3, "step"), result.events)
+        self.assertTrue(result.valid_after_slot[3][0])
+        for window in (0, 1):
+            bank_i, bank_q = result.banks[(3, window)]
+            self.assertFalse(bank_i.any() or bank_q.any())
+        first = [record for record in result.passes if record.slot == 3 and record.window == 0][0]
+        self.assertEqual((first.spread, first.step), (0, 0))
+
+    def test_no_step_while_invalid(self):
+        model, samples, taps, decided = scenario(4, users=1, slots=6, offsets=[9])
+        for slot in taps:
+            delay = 100 if slot < 4 else 100 + 2 * 300
+            taps[slot][0] = [(50, 50, delay)] * 4
+        result = model.run(*samples, taps, decided=decided, enables={2: {0}})
+        self.assertFalse(result.valid_after_slot[3][0])
+        self.assertNotIn((4, "step"), result.events)
+
     def test_abandoned_slot_clears_states(self):
         model, samples, taps, decided = scenario(6, users=2, slots=6, offsets=[0, 0])
         plans = {3: block.SlotPlan(commit=False)}
