@@ -716,7 +716,8 @@ def case_abandon():
         3: block.SlotPlan(commit=False),
         5: block.SlotPlan(cleaned=(False, True)),
     }
-    traffic.commit_delays = {5: period - 300, 6: period - 3200, 7: 14000}
+    # Slot 6 is committed so that its first window starts cleaning as its first words leave.
+    traffic.commit_delays = {5: period - 300, 6: period - 2688, 7: 14000}
     traffic.fast_tails = {7: 3000}
     traffic.either_windows = {(6, 0)}
     traffic.slot_flags[4 * block.SLOT_SAMPLES + 100] = True
