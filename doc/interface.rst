@@ -120,7 +120,8 @@ SLVERR. Byte strobes are honoured in every writable register and in the user tab
 An access to an AXI-domain register is answered in the cycle after it is accepted. An access to a core-domain register
 or to the user table takes the core handshake, two to eight ``axi_clk`` cycles, and is answered at once with SLVERR
 while the core is in reset. Writes to read-only registers are ignored and answered OKAY. Addresses that are not listed
-are answered SLVERR.
+are answered SLVERR. So is every address that is not a multiple of four, by the AXI domain in the cycle after it is
+accepted, without reaching the core.
 
 Register map
 ============
@@ -147,7 +148,7 @@ Address   Name             Access Fields
 ==== ============== =========================================================================================
 Bit  Name           Set when
 ==== ============== =========================================================================================
-0    ``SLOT_DONE``  A slot has been cleaned in full
+0    ``SLOT_DONE``  A slot has finished, late or not. A slot with no enabled user finishes after the window 1 wait
 1    ``LATE``       A word of an enabled window was not written back before it left
 2    ``ABANDONED``  A slot was abandoned
 3    ``TIMING``     A sample flag disagreed with the block's counters, or a second commit came in one slot
@@ -171,7 +172,7 @@ Address   Name                  Access Fields
 ``0x108`` ``USER_VALID0``       RO     Bit ``u``: user ``u``'s long-code state is valid
 ``0x10C`` ``USER_VALID1``       RO     The same for users 32 and up
 ``0x110`` ``CORE_STATUS``       RO     [0] counting (a slot start was seen), [1] frame timing known,
-                                       [5:2] current slot number, [6] a slot is being processed,
+                                       [5:2] number of the slot being received, [6] a slot is being processed,
                                        [7] ``cln_valid`` is running
 ``0x114`` ``LATE_COUNT``        RW     Late slots, 16 bits, stops at 65,535; a write clears it
 ``0x118`` ``ABANDON_COUNT``     RW     Abandoned slots, 16 bits, stops at 65,535; a write clears it

@@ -284,7 +284,9 @@ consecutive user slots are held. Since 15 is a multiple of three, the records fo
 boundary.
 
 The block reads a user's decided bits when each pass starts. Window 0 passes start at the tap commit, and window 1
-passes start no earlier than 20,000 cycles after the slot end. The decoder must therefore write:
+passes start no earlier than 20,000 cycles after the slot end. The first window 1 pass starts at least 20,003 cycles
+after the slot end, which leaves three cycles for a field presented in the last allowed cycle to reach the user table.
+The decoder must therefore write:
 
 * the bits of every symbol that ends within slot ``k`` (for every finger) before slot ``k``'s tap commit, and
 * the bits of a symbol that ends after the end of slot ``k`` within 20,000 cycles after that end.
@@ -306,8 +308,11 @@ swaps the buffers. The block processes slot ``k`` as follows:
 3. The interpolator and subtractor clean window 0, one position per cycle.
 4. The sequencer waits until 20,000 cycles after the end of slot ``k``, if that has not passed.
 5. Window 1: each enabled user makes its pass.
-6. The interpolator and subtractor clean window 1. The write-back of the last word ends the slot, and the cycle count
-   goes to ``SLOT_CYCLES``.
+6. The interpolator and subtractor clean window 1. The write-back of the last word ends the slot, the cycle count
+   goes to ``SLOT_CYCLES`` and ``SLOT_DONE`` is set.
+
+A window without an enabled user is skipped, so a slot with no enabled user ends after the wait of step 4 and still
+sets ``SLOT_DONE``.
 
 A commit that comes before the first slot end after a reset is ignored. A commit for a slot that was not processed,
 because the frame timing was unknown when it started, swaps the buffers and does nothing else, and such a slot is not
@@ -335,10 +340,15 @@ word leaves:
   ``LATE_COUNT`` counts it.
 
 A slot is abandoned when the commit for slot ``k + 1`` comes before slot ``k`` is finished, or when no commit comes
-for it before the end of slot ``k + 1``. On an early commit, slot ``k`` stops at the end of the pass or cleaning under
-way, windows whose passes are not all done are not cleaned, and slot ``k + 1`` starts. An abandoned slot sets the sticky
-``ABANDONED`` bit, counts in ``ABANDON_COUNT`` and clears every user's state-valid bit, because the next-slot states of
-slot ``k`` were not all saved. The banks need no clearing, since the next window's first user writes.
+for it before the end of slot ``k + 1``. Only a slot that started with the frame timing known is abandoned for a
+missing commit. On an early commit, slot ``k`` stops at the end of the pass or cleaning under way, and slot ``k + 1``
+starts. A window whose passes were not all done when the commit came is not cleaned, while a window whose passes were
+all done is still cleaned before slot ``k`` stops. A commit that comes once slot ``k`` has finished, from the cycle in
+which ``SLOT_DONE`` is set, does not abandon it.
+
+An abandoned slot sets the sticky ``ABANDONED`` bit, counts in ``ABANDON_COUNT`` and clears every user's state-valid
+bit, because the next-slot states of slot ``k`` were not all saved. The banks need no clearing, since the next window's
+first user writes.
 
 Cycle budget
 ------------
@@ -403,7 +413,9 @@ accepted from the first slot start after it.
 
 During a core reset the AXI domain answers its own registers as usual and shows the reset in ``STATUS.CORE_RESET``.
 An access to a core-domain register or to the user table is answered at once with SLVERR and read data 0, without
-reaching the core.
+reaching the core. Both follow ``core_in_reset``, a flop that the internal core reset sets and that clears on the first
+``clk`` edge after the reset releases, so the AXI domain sees the core in reset for one ``clk`` cycle longer than the
+core itself is.
 
 AXI reset alone
 ---------------
@@ -509,6 +521,9 @@ Register file and AXI4-Lite slave   ``register_file``, ``axi_slave``            
 Clocks, resets, test                ``reset_sync``, ``clock_gate``, in ``quinag_pic``     500
 =================================== ===================================================== ==================
 
+Each SRAM wrapper is instantiated inside the unit that drives its ports. The ring SRAMs sit in ``ring_arbiter``, the
+``LANES`` banks in ``accumulator``, the tap table in ``tap_writer`` and the user table in ``user_table_arbiter``.
+
 The unit boundaries below give every signal between units. Widths use ``LANES``, ``USER_BITS = $clog2(8 LANES)`` and
 ``TAP_ADDRESS_BITS`` (8, or 9 above four lanes) from ``quinag_pkg``. A pulse lasts one cycle. Unless stated otherwise
 a signal is driven from a flop.
@@ -607,7 +622,7 @@ Chip regenerator
 On ``pass_start`` the regenerator reads the four taps of the user from the tap table (port B, read buffer), and the
 configuration, decided-bit and state words from the user table, folds ``beta_c`` into the taps, finds ``dmax``,
 ``dmin`` and the spread, makes the step, and then streams the pass's chips into the combiner's history. It writes the
-mid-slot or next-slot state back through a holding register.
+mid-slot or next-slot state back through a holding register of its own, since the user-table arbiter has none.
 
 ============================ ====== ======================= =======================================================
 Signal                       Dir    Width                   Meaning
@@ -707,11 +722,13 @@ the input flop, so it needs no ready. Field codes that the base ignores, and ``d
 User-table arbiter
 ------------------
 
-The single port serves the decided-bit writer first, the regenerator second and the register file last. Each requester
-has ``*_table_request`` (level), ``*_table_write``, ``*_table_address`` [7:0], ``*_table_write_data`` [63:0],
-``*_table_mask`` [63:0] (1 writes the bit), ``*_table_grant`` and ``*_table_read_valid``, with the read data common to all in
-``table_read_data`` [63:0]. The regenerator's state saves wait in its holding register until granted. The decoder may
-write at most one field every two cycles, so the others are never shut out.
+The single port serves the decided-bit writer first, the regenerator second and the register file last. The
+regenerator and the register file each have ``*_table_request`` (level), ``*_table_write``, ``*_table_address`` [7:0],
+``*_table_write_data`` [63:0], ``*_table_mask`` [63:0] (1 writes the bit), ``*_table_grant`` and
+``*_table_read_valid``, with the read data common to all in ``table_read_data`` [63:0]. The decided-bit writer only
+writes and always wins, so it has the request, address, data and mask alone. The regenerator's state saves wait in its
+holding register until granted. The decoder may write at most one field every two cycles, so the others are never shut
+out.
 
 Register file and AXI slave
 ---------------------------
@@ -725,18 +742,22 @@ Signal                       Dir (core)  Width Meaning
 ============================ =========== ===== ===================================================================
 ``core_request``             in          1     Level, from an ``axi_clk`` flop
 ``core_write``               in          1     Write access
-``core_address``             in          12    Byte address
+``core_address``             in          10    Word address, bits [11:2] of the byte address
 ``core_write_data``          in          32    Write data
 ``core_write_strobe``        in          4     Byte strobes
 ``core_acknowledge``         out         1     Level, until ``core_request`` falls
 ``core_read_data``           out         32    Valid with ``core_acknowledge``
 ``core_error``               out         1     SLVERR, valid with ``core_acknowledge``
-``core_in_reset``            out         1     The core's internal reset, sampled by the slave
+``core_in_reset``            out         1     Flop set by the core's internal reset, cleared on the first edge
+                                                 after it, sampled by the slave
 ``event_toggle``             out         6     One toggle per event: slot done, late, abandoned, timing, step, spread
 ============================ =========== ===== ===================================================================
 
 The register file gives ``user_enable`` [USERS-1:0] to the sequencer and the pilot byte to the regenerator, and takes
-the events, ``slot_cycles`` [16:0] and the state-valid bits from the sequencer.
+the events, ``slot_cycles`` [16:0] and the state-valid bits from the sequencer. The slave samples ``event_toggle`` on
+every other ``clk`` edge, so each toggle flips at most every other cycle. Events of one kind that come in between are
+merged into the next flip, which loses nothing because ``IRQ_STATUS`` is sticky. ``CORE_STATUS`` takes its slot number
+from the sample writer's ``slot_number``.
 
 Clocks and modes
 ================
@@ -759,7 +780,8 @@ The block has two modes. In ``func`` (``test_mode = 0``, ``scan_en = 0``) it wor
 scan chains. Every flop is on a chain, and no chain mixes the two clock domains, so no lockup latch is needed. Clock
 gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1`` with ``scan_en`` on the scan-enable input. They stop the
 combiner, accumulator and regenerator outside passes, the interpolator and subtractor outside cleanings, and the
-register file between accesses.
+register file between accesses. The register file has one gate for each writable byte, 60 for the pilot table and one
+for each byte of the enable bits, so these bytes need no load multiplexers.
 
 SRAM timing
 ===========
