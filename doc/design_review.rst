@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements before design work started, and reviewed again once the
 specification's first version stood. Each row gives the case that failed, how serious it was, what changed in the
 design (or why nothing did), and the run or check that covers it. Testbench runs that do not exist yet are marked
-planned, under the name they will have.
+planned, under the name they will have. The last table lists weaknesses of the RTL that are known and not yet fixed.
 
 First review
 ============
@@ -189,3 +189,25 @@ Second review
      - A backward step across chip 0 loads the frame-end state (y constant, x a fixed linear map of the code number)
        and steps back from there.
      - Model test ``test_backward_step``; planned: ``delay_steps`` with a step back across a user frame start
+
+Open in the RTL
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An early commit swaps the tap buffers at once. When the sequencer sees it in the cycle in which it launches a
+       pass of the slot being abandoned, that pass starts in the next cycle, takes the newly committed buffer as its
+       read buffer and runs with the next slot's taps.
+     - Minor
+     - Open. The pass's window is not cleaned, because its passes were not all done when the commit came, and the
+       abandon clears every state-valid bit. The pass still saves its states, and word 3 keeps a delay taken from the
+       wrong taps, which only a user without an active finger uses for its timing.
+     - Not covered. A test needs the commit in the launch cycle of a pass of a running slot
