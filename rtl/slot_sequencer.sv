@@ -110,6 +110,7 @@ module slot_sequencer #(
   logic [USER_BITS-1:0] next_user;
   logic                 pass_finished;
   logic                 finished;
+  logic                 completing;
   logic [16:0]          window_frame_position;
 
   // Commit
@@ -117,6 +118,9 @@ module slot_sequencer #(
   assign finished          = phase == IDLE || phase == SLOT_FINISH;
   assign commit_accepted   = tap_commit_seen && ended_valid;
   assign commit_starts_now = commit_accepted && ended_timed && finished;
+
+  // A commit in the cycle that completes the slot waits for SLOT_FINISH: the slot is done, so it is no abandon.
+  assign completing = phase_next == SLOT_FINISH && phase != SLOT_FINISH;
 
   // Next enabled user
   always_comb begin
@@ -200,7 +204,7 @@ module slot_sequencer #(
         end
       end
       SLOT_FINISH: begin
-        phase_next = commit_starts_now ? WINDOW_START : IDLE;
+        phase_next = commit_starts_now || start_pending ? WINDOW_START : IDLE;
       end
       ABANDON_FINISH: begin
         phase_next = start_pending ? WINDOW_START : IDLE;
@@ -262,6 +266,10 @@ module slot_sequencer #(
       if (commit_starts_now) begin
         running_base   <= ended_base;
         running_number <= ended_number;
+      end else if (commit_accepted && completing) begin
+        start_pending  <= ended_timed;
+        pending_base   <= ended_base;
+        pending_number <= ended_number;
       end else if (commit_accepted && !finished) begin
         // A commit while a slot runs: the running one stops after its pass or cleaning, and a window whose
         // passes were not all made is not cleaned.
@@ -270,6 +278,15 @@ module slot_sequencer #(
         pending_base     <= ended_base;
         pending_number   <= ended_number;
         window_cancelled <= phase == WINDOW_START || phase == PASSES;
+      end
+
+      if (phase == SLOT_FINISH && start_pending) begin
+        start_pending <= 1'b0;
+      end
+
+      if (phase == SLOT_FINISH && start_pending && !commit_starts_now) begin
+        running_base   <= pending_base;
+        running_number <= pending_number;
       end
 
       if (phase == ABANDON_FINISH) begin
@@ -291,7 +308,7 @@ module slot_sequencer #(
       pass_running    <= 1'b0;
       window_has_user <= 1'b0;
     end else begin
-      if (phase_next == IDLE || phase == ABANDON_FINISH || commit_starts_now) begin
+      if (phase_next == IDLE || phase == ABANDON_FINISH || phase == SLOT_FINISH || commit_starts_now) begin
         window <= 1'b0;
       end else if (phase == WAIT_LATE_BITS && phase_next == WINDOW_START) begin
         window <= 1'b1;
@@ -428,8 +445,8 @@ module slot_sequencer #(
         slot_late <= 1'b1;
       end
 
-      if (phase == SLOT_FINISH) begin
-        slot_cycles <= cycle_count;
+      if (completing) begin
+        slot_cycles <= cycle_count + 1'b1;
       end
     end
   end
