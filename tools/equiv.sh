@@ -26,6 +26,15 @@ body = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", t
 open(sys.argv[2], "w").write(header + body)
 PYTHON
 
+# Where the RTL leaves a value open (an x, an undriven net, a read past an array's end), the netlist may
+# take any value there, so the reference's x becomes a don't-care.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$synth_dir/reference.findings"; then
+  golden_x=dont_care
+  echo "equivalence: the RTL leaves values open, so an x of the reference is a don't-care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$synth_dir/reference.findings" | sed 's/^/  /'
+fi
+
 libraries=""
 for lib in $EQUIV_LIBS; do
   libraries="$libraries${libraries:+, }'$lib'"
@@ -38,7 +47,7 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [$libraries]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'axi_aclk']
 control_rule: off
