@@ -117,7 +117,7 @@ $(FLOW_DIR)/3_detail_place.def: $(FLOW_DIR)/3_detail_place.odb
 
 # Equivalence of the last netlist of the CI flow with the RTL
 equiv: $(FLOW_DIR)/2_2_scan_stitch.odb $(SYNTH_DIR)/$(TOP).v
-	$(call prove,$(FLOW_DIR)/2_2_scan_stitch.v,$(realpath $(BUILD))/equiv)
+	$(call prove,$(FLOW_DIR)/2_2_scan_stitch.v,$(realpath $(FLOW_DIR))/equiv)
 
 # Layout picture, and the density map of the first global placement
 picture: $(REPORTS)/layout.png $(REPORTS)/density.png
