@@ -56,16 +56,10 @@ endef
 EQUIV_BUDGET_S ?= 1500
 define prove
 	rm -rf $(2) && mkdir -p $(2)/in
-	env EQUIV_TOP='$(TOP)' EQUIV_RTL='$(RTL_FILES)' EQUIV_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' \
+	env EQUIV_TOP='$(TOP)' EQUIV_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' \
 	  EQUIV_NETLIST='$(1)' EQUIV_STAGES='$(SYNTH_DIR)/stages' EQUIV_WORK='$(2)' \
 	  EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) PINNED='$(PINNED)' \
-	  SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tools/equiv.sh
-endef
-
-# Versions, for the run records
-define tool_versions
-	@{ $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIV_TOOL) --version; $(VIEW_TOOL) -version; } 2>&1 \
-	  | grep -v '^generated-by' > $(1)
+	  EQUIV_TOOL=$(EQUIV_TOOL) tools/equiv.sh
 endef
 
 # Four-state simulation
