@@ -19,17 +19,23 @@ LANES ?=
 COUNT_LANES := 3 4 5 6
 
 # Kit views, slow corner
+# Sign-off reads the open flow's IHP platform views where it has them and the kit's otherwise, so we lay
+# out with the same files. The two technology LEFs name their via rules differently.
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_HOME ?= /opt/orfs/flow
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+platform_or_kit = $(firstword $(wildcard $(PLATFORM)/$(1)) $(KIT)/$(2))
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAMS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
-SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
-SRAM_LIBS_SLOW := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-WIRE_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+SRAM_LEFS := $(foreach m,$(SRAMS),$(call platform_or_kit,lef/$(m).lef,sg13g2_sram/lef/$(m).lef))
+SRAM_LIBS_SLOW := $(foreach m,$(SRAMS),\
+  $(call platform_or_kit,lib/$(m)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib))
+WIRE_RC := $(PLATFORM)/setRC.tcl
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(WIRE_RC)
 
 include tools/tools.mk
 
@@ -53,18 +59,18 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
-SYNTH_INPUTS := $(RTL_FILES) $(wildcard $(FUNC_SDC)) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard $(FUNC_SDC)) tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(LANES) $(RTL_FILES)))
 
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/grid.tcl
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),))
 
-GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl \
   flow/checks.tcl flow/density.tcl
 $(eval $(call stamp,gpl,$(GPL_INPUTS),))
 
-PLACE_INPUTS := $(FLOW_DIR)/2_2_scan_stitch.odb $(FUNC_SDC) flow/settings.tcl flow/detail_place.tcl \
+PLACE_INPUTS := $(FLOW_DIR)/2_2_scan_stitch.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl flow/detail_place.tcl \
   flow/timing_report.tcl
 $(eval $(call stamp,place,$(PLACE_INPUTS),))
 

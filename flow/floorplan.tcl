@@ -61,8 +61,8 @@ initialize_floorplan -site $site -core_space $core_margin \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_tracks TopMetal1
+make_tracks TopMetal2
 set_routing_layers -signal $signal_layers
 
 # Macros by master
