@@ -270,8 +270,12 @@ module interpolator_subtractor
     for (int buffer = 0; buffer < 3; buffer++) begin
       if (subtract_ring_read_valid && return_buffer == 2'(buffer)) begin
         word_buffer[buffer] <= ring_read_data;
-      end else if (estimate_strobe && estimate_buffer == 2'(buffer)) begin
-        word_buffer[buffer][16 * estimate_lane +: 16] <= cleaned;
+      end else begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (estimate_strobe && estimate_buffer == 2'(buffer) && estimate_lane == 2'(lane)) begin
+            word_buffer[buffer][16 * lane +: 16] <= cleaned;
+          end
+        end
       end
     end
   end

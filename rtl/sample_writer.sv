@@ -116,8 +116,10 @@ module sample_writer
 
   // Packing
   always_ff @(posedge clk) begin
-    if (sample_accept) begin
-      write_ring_write_data[16 * rx_position[1:0] +: 16] <= sample_in;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (sample_accept && rx_position[1:0] == 2'(lane)) begin
+        write_ring_write_data[16 * lane +: 16] <= sample_in;
+      end
     end
     if (word_complete) begin
       write_ring_word <= rx_position[13:2];
