@@ -245,7 +245,9 @@ class Traffic:
             window1_start = max(self.slot_end(slot) + LATE_BITS_CYCLES, window0_end)
             window1_end = max(self.slot_end(slot) + LATE_BITS_CYCLES, window0_end + CLEAN_CYCLES) + window1 + 40
             done = window1_end + CLEAN_CYCLES + 40
-            lower = max(0, self.slot_end(slot) + LATE_BITS_CYCLES - commit) + 644 * len(second) + 2560
+            lower = max(0, self.slot_end(slot) + LATE_BITS_CYCLES - commit)
+            if second:
+                lower += 644 * len(second) + 2560
             timing[slot] = {"commit": commit, "passes": {0: (commit, window0_end), 1: (window1_start, window1_end)},
                             "done": done, "lower": lower, "upper": done - commit + MARGIN,
                             "abandoned": self.plans.get(slot, block.SlotPlan()).abandoned}
@@ -472,6 +474,10 @@ class Traffic:
             elif not timing[slot]["abandoned"]:
                 run.either(cycle, registers.SLOT_CYCLES, timing[slot]["lower"], timing[slot]["upper"],
                            flags=FLAG_RANGE)
+            finished = [timing[s] for s in timing if s <= slot and not timing[s]["abandoned"]]
+            if finished:
+                run.either(cycle, registers.SLOT_CYCLES_MAX, max(t["lower"] for t in finished),
+                           max(t["upper"] for t in finished), flags=FLAG_RANGE)
             late = sum(1 for s, name in result.events if name == "late" and s <= slot)
             abandoned = sum(1 for s, name in result.events if name == "abandoned" and s <= slot)
             if late_either:
@@ -866,13 +872,19 @@ def case_core_reset():
     run.read(later, registers.PILOT + 12, 0)
     run.read_word(later, user, 0, config)
     run.read_word(later, user, 1, decided)
+    for address in (0x124, 0x1FC, 0x23C, 0x400, 0x7FC):
+        run.read(later, address, 0, response=SLVERR)
+        run.write(later, address, 0xFFFFFFFF, response=SLVERR)
 
     run.case.sample(inside - 1, 99, 99, slot_start=True, frame_start=True)
-    traffic = Traffic(run, {}, slots=3, period=block.SLOT_SAMPLES, amplitude=127)
+    # The frame timing is only learnt at the second slot, so the first slot's commit must process nothing.
+    fast = block.SLOT_SAMPLES
+    traffic = Traffic(run, {}, slots=4, period=[fast, fast, 26000, fast, fast], amplitude=127)
     traffic.frame_flags[:] = False
-    traffic.plans = {slot: block.SlotPlan(commit=False) for slot in range(3)}
-    traffic.check_status = False
-    traffic.build(run.axi_free, setup=False, first_sample=inside)
+    traffic.frame_flags[block.SLOT_SAMPLES] = True
+    traffic.plans = {2: block.SlotPlan(commit=False)}
+    result = traffic.build(run.axi_free, setup=False, first_sample=inside)
+    assert result.frame_known_slot == 1 and (1, "slot_done") in result.events
     return run
 
 
@@ -970,7 +982,7 @@ def case_resets():
     second.timing = second.schedule(second.result)
     axi_cut = even(second.timing[0]["passes"][0][0] + 200)
     second.axi_resets = [axi_cut]
-    both_cut = even(second.timing[1]["passes"][1][0] + 500)
+    both_cut = even(second.timing[1]["passes"][1][1] + 700)
     second.cut = both_cut
 
     def after_axi_reset():
