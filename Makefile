@@ -176,7 +176,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
