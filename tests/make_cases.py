@@ -877,10 +877,12 @@ def case_core_reset():
         run.write(later, address, 0xFFFFFFFF, response=SLVERR)
 
     run.case.sample(inside - 1, 99, 99, slot_start=True, frame_start=True)
-    # The frame timing is only learnt at the second slot, so the first slot's commit must process nothing.
+    # The frame timing is only learnt at the second slot, so the first slot's commit must process nothing. A frame
+    # flag on the first slot's last sample is a timing fault and must not make that slot timed.
     fast = block.SLOT_SAMPLES
     traffic = Traffic(run, {}, slots=4, period=[fast, fast, 26000, fast, fast], amplitude=127)
     traffic.frame_flags[:] = False
+    traffic.frame_flags[block.SLOT_SAMPLES - 1] = True
     traffic.frame_flags[block.SLOT_SAMPLES] = True
     traffic.plans = {2: block.SlotPlan(commit=False)}
     result = traffic.build(run.axi_free, setup=False, first_sample=inside)
