@@ -788,6 +788,13 @@ def case_decided():
         words = record_words(traffic.decided_writes(traffic.result, traffic.timing), final, range(3))
         for number in range(3):
             run.read_word(final, number, 1, words[number])
+        run.read(final, registers.CORE_STATUS, 0x83, 0x83)
+        run.write(final, registers.USER_ENABLE1, 0xFFFFFFFF)
+        run.read(final, registers.USER_ENABLE1, 0)
+        run.read(final, registers.USER_VALID1, 0)
+        for address in (registers.LATE_COUNT, registers.ABANDON_COUNT, registers.SLOT_CYCLES_MAX):
+            run.write(final, address, 0xFFFFFFFF)
+            run.read(final, address, 0)
 
     traffic.axi_jobs.append((final, records_now))
     result = traffic.build(ready)
