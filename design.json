@@ -65,10 +65,10 @@
       "+test=delays",
       "+test=saturation",
       "+test=frame",
-      "+test=abandon",
+      "+test=abandon +verilator+rand+reset+2 +verilator+seed+7",
       "+test=decided",
       "+test=core_reset",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=collisions"
     ]
   },

@@ -858,11 +858,13 @@ module chip_regenerator
 
   // Checks
   always_ff @(posedge gated_clk) begin
-    if (pass_start) begin
-      assert (phase == IDLE);
-    end
-    if (phase == FILL && pass_chips == '0) begin
-      assert (chip_index == pass_chip);
+    if (reset_n) begin
+      if (pass_start) begin
+        assert (phase == IDLE);
+      end
+      if (phase == FILL && pass_chips == '0) begin
+        assert (chip_index == pass_chip);
+      end
     end
   end
 

@@ -335,15 +335,17 @@ module finger_combiner
   // One cycle's reads reach floor((offset + LANES - 1) / 2) chips past the row's first chip, which must stay inside
   // the history. The regenerator bounds the spread, so this fires only on a broken pass set-up.
   always_ff @(posedge gated_clk) begin
-    if (combine_start) begin
-      for (int finger = 0; finger < 4; finger++) begin
-        assert (int'(finger_offset[finger]) + LANES <= 2 * HISTORY_CHIPS);
+    if (reset_n) begin
+      if (combine_start) begin
+        for (int finger = 0; finger < 4; finger++) begin
+          assert (int'(finger_offset[finger]) + LANES <= 2 * HISTORY_CHIPS);
+        end
+        assert (!reading);
       end
-      assert (!reading);
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (chip_valid[lane]) begin
-        assert (!live_found || chip_live[lane]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (chip_valid[lane]) begin
+          assert (!live_found || chip_live[lane]);
+        end
       end
     end
   end

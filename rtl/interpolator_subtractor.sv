@@ -362,14 +362,16 @@ module interpolator_subtractor
   // The sequencer must keep the clock on from the start pulse until it has seen clean_done, and a word's read
   // must return before its first estimate.
   always_ff @(posedge clk) begin
-    if (clean_start) begin
-      assert (clean_enable && !active && clean_position[1:0] == 2'd0);
-    end
-    if (active || clean_done) begin
-      assert (clean_enable);
-    end
-    if (read_granted) begin
-      assert (14'(step) <= 14'(4 * (WORDS - int'(reads_left))) + 14'(FIRST_ESTIMATE_STEP - 3));
+    if (reset_n) begin
+      if (clean_start) begin
+        assert (clean_enable && !active && clean_position[1:0] == 2'd0);
+      end
+      if (active || clean_done) begin
+        assert (clean_enable);
+      end
+      if (read_granted) begin
+        assert (14'(step) <= 14'(4 * (WORDS - int'(reads_left))) + 14'(FIRST_ESTIMATE_STEP - 3));
+      end
     end
   end
 

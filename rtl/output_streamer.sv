@@ -119,11 +119,13 @@ module output_streamer
 
   // The fetch of a word must come back before its first sample is sent, one cycle ahead at the full input rate.
   always_ff @(posedge clk) begin
-    if (stream_ring_request) begin
-      assert (stream_ring_grant);
-    end
-    if (fetch) begin
-      assert (!stream_ring_request);
+    if (reset_n) begin
+      if (stream_ring_request) begin
+        assert (stream_ring_grant);
+      end
+      if (fetch) begin
+        assert (!stream_ring_request);
+      end
     end
   end
 

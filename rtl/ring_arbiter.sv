@@ -111,8 +111,10 @@ module ring_arbiter (
 
   // Checks
   always_ff @(posedge clk) begin
-    if (stream_ring_grant && subtract_ring_grant) begin
-      assert (subtract_ring_write);
+    if (reset_n) begin
+      if (stream_ring_grant && subtract_ring_grant) begin
+        assert (subtract_ring_write);
+      end
     end
   end
 

@@ -139,8 +139,10 @@ module sample_writer
 
   // The next sample overwrites the first lane at the end of the grant cycle, after the macro has taken the word.
   always_ff @(posedge clk) begin
-    if (word_complete && write_ring_request) begin
-      assert (write_ring_grant);
+    if (reset_n) begin
+      if (word_complete && write_ring_request) begin
+        assert (write_ring_grant);
+      end
     end
   end
 
