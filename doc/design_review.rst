@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work started, and reviewed again once the
 specification's first version stood. Each row gives the case that failed, how serious it was, what changed in the
 design (or why nothing did), and the run or check that covers it. Testbench runs that do not exist yet are marked
-planned, under the name they will have. The last table lists weaknesses of the RTL that are known and not yet fixed.
+planned, under the name they will have. The last table lists the known weaknesses that are still open, in the RTL and
+in its verification.
 
 First review
 ============
@@ -190,8 +191,8 @@ Second review
        and steps back from there.
      - Model test ``test_backward_step``; planned: ``delay_steps`` with a step back across a user frame start
 
-Open in the RTL
-===============
+Known weaknesses
+================
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +212,35 @@ Open in the RTL
        abandon clears every state-valid bit. The pass still saves its states, and word 3 keeps a delay taken from the
        wrong taps, which only a user without an active finger uses for its timing.
      - Not covered. A test needs the commit in the launch cycle of a pass of a running slot
+   * - 2
+     - The two runs that start from a random state, ``abandon`` and ``resets``, fail in the first two ``clk``
+       edges. The RTL's own checks are judged once a unit's reset reads high, and before the reset synchronizer
+       has asserted, the reset and the state behind it are random, so a check in the interpolator and subtractor
+       fires.
+     - Minor
+     - Open. Both runs pass with the checks switched off, so the block's outputs from the random start agree with
+       the model. The checks must wait until the synchronized reset has been asserted once.
+     - ``abandon`` and ``resets``, listed in ``signoff/pending``
+   * - 3
+     - The mutation check's general draw catches 25 of 30 mutants, 83.3% against the bar of 85%
+       (``runs/r03_mutants.rst``). The five survivors change nothing that the testbench sees at the ports: two
+       clock-gate enables held on (the finger combiner's busy term and the chip regenerator's gate), which only
+       cost power, the clock inverted at one pilot-byte clock gate, the ring arbiter's ``subtract_ring_read_valid``
+       without reset, and ``slot_timed`` inverted at a slot start, which cancels out over a slot.
+     - Minor
+     - Open. No check of the present runs tells these mutants from the design, and the two enable mutants change
+       power alone. The control draw passes its own bar.
+     - The mutation check, listed in ``signoff/pending``
+   * - 4
+     - A commit in exactly the cycle that completes a slot set the abandon flag while the slot finished. The
+       sequencer then went idle, the committed slot was never processed, and the next commit abandoned it.
+     - Minor
+     - Fixed in the slot sequencer (commit ``e4702b7``). Such a commit now waits until the slot has finished and
+       starts its own slot from there, and ``SLOT_CYCLES`` is taken in the completing cycle.
+     - Not covered. No run drives a commit in the completing cycle of a slot
+   * - 5
+     - A decided field for a symbol that crosses the slot end may be presented in the last allowed cycle, 20,000
+       cycles after the slot end, and must still reach the window 1 passes.
+     - Minor
+     - None needed in the design, since the first window 1 pass starts at least three cycles later.
+     - Not covered. ``decided`` writes the crossing record about 11,300 cycles after the slot end
