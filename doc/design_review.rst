@@ -4,9 +4,10 @@ Design review
 
 The plan was reviewed against the requirements before design work started, and reviewed again once the
 specification's first version stood. Each row gives the case that failed, how serious it was, what changed in the
-design (or why nothing did), and the run or check that covers it. Testbench runs that do not exist yet are marked
-planned, under the name they will have. The last table lists the known weaknesses that are still open, in the RTL and
-in its verification.
+design (or why nothing did), and the run or check that covers it. Testbench runs carry their names from the
+testbench's run table in ``tests/README.rst``, and tests of the Python reference model are called model tests. A run
+that fails at present is named with its weakness. The last table lists the known weaknesses that are still open, in
+the RTL and in its verification.
 
 First review
 ============
@@ -26,20 +27,23 @@ First review
      - Serious
      - The regenerator fills at ``LANES`` chips per cycle, zero-tap fingers do not count in the spread, and the spread
        is bounded at 252 chips. The budget table gives the worst slot.
-     - Planned: ``worst_case_budget`` (``slot_cycles`` at most 54,000); model test ``test_budget_rows``
+     - ``worst`` (32 users at a 504 half-chip spread, stepping 252 chips every slot, ``SLOT_CYCLES`` at most
+       54,000); ``workload`` prints the nominal slot's cycles; model test ``test_budget_rows``
    * - DR-2
      - A fixed regenerator rate starved five and six lanes (58,160 and 68,720 cycles a slot), and odd lane counts
        have no constant select offset in a shift-register history.
      - Serious
      - The regenerator's rate follows ``LANES`` and the history is circular, indexed per position.
-     - Planned: synthesis at every ``LANES`` from 3 to 6; budget formula in the specification for each value
+     - Synthesis at every ``LANES`` from 3 to 6 in ``runs/r01_cell_counts.rst``; the specification's cycle budget
+       for each value
    * - DR-3
      - The next slot's long-code state was saved at the end of the second window's run, 8 + S/2 chips past the next
        slot's start chip, so every later first window used a shifted code. A growing delay could not be followed.
      - Serious
      - The state is saved where the next slot's first pass starts for the current largest delay, together with that
        delay, and the next slot steps forward or back by the change.
-     - Planned: ``delay_steps`` (delays that stay, grow and shrink, at the bound and beyond it); model tests
+     - ``delays`` (over five slots, delays that stay, grow and shrink, steps of exactly 252 chips both ways and one
+       of 253, every user's state words read back after each slot); model tests
        ``test_step_at_bound_keeps_state`` and ``test_step_beyond_bound_invalidates``
    * - DR-4
      - No frame timing reached the regenerator, and a 12-bit delay cannot express a user whose slot starts 2,048
@@ -47,41 +51,48 @@ First review
      - Serious
      - ``rx_frame_start``, a block frame counter, a per-user frame offset in 256-chip units, a reload at each user
        frame start, and new users cleaned from their first frame start.
-     - Planned: ``frame_boundary`` (a user at a 2,304-chip offset across a frame boundary); model test
-       ``test_new_user_waits_for_its_frame_start``
+     - ``frame`` (a cell frame boundary, users at frame offsets 0, 9 (2,304 chips), 135, 142 and 149, each
+       valid from its own frame start); model test ``test_new_user_waits_for_its_frame_start``
    * - DR-5
      - With ``rst_n`` held low (an unused antenna), a core access held ARREADY low and stalled the master, and the
        status register could not be read either.
      - Serious
      - During a core reset, core accesses get SLVERR with read data 0 at once and AXI-domain registers answer.
-     - Planned: ``core_reset_axi``
+     - ``core_reset`` (with ``rst_n`` held low, core registers and the user table answer SLVERR with read data 0
+       within 8 ``axi_clk`` cycles, ``STATUS`` and the other AXI-domain registers answer, and no write lands)
    * - DR-6
      - An asynchronous reset edge just before a capturing clock edge cleared launch or address flops inside a
        capture or hold window, so another user's table word could be written.
      - Serious
      - Each reset pin goes through a synchronizer in its own domain, so both edges of every internal reset are timed.
        The specification gives the outcome of each reset in each cycle of a register transfer.
-     - Planned: ``reset_cycles`` (resets at minimum length, alone and together, in each cycle of a transfer and
-       during table writes, every other table word compared with the model)
+     - ``resets`` (both resets at minimum length, alone and together, during passes and in each cycle of a
+       user-table transfer, then the user's other half, a neighbour's word and the users' state words read back).
+       It starts from a random state and fails at present, see weakness 2
    * - DR-7
      - Only the interpolator cleared the banks, so power-up contents, an abandoned slot or a reset in mid-pass left
        sums that the next slot subtracted again.
      - Serious
      - The first enabled user of a window writes instead of adding, and a window without an enabled user is not
        cleaned.
-     - Planned: ``random_start`` and ``abandon_then_normal``; model test ``test_abandoned_slot_clears_states``
+     - ``abandon`` (early and missing commits, each followed by normal slots) and ``resets`` (passes cut by
+       resets), both from a random state of every flop and memory; model test
+       ``test_abandoned_slot_clears_states``. Both runs fail at present, see weakness 2
    * - DR-8
      - The tables did not fit the 690 um east column, and the free area lay in an east strip away from the combiner,
        which reached 63% density.
      - Serious
      - A 785 um east column, the combiner in a centre channel between all four banks, and the streamer beside the
        ring.
-     - ``scripts/check_floorplan.py``; planned: density map of the first global placement in ``runs/``
+     - ``scripts/check_floorplan.py``; the combiner region's density after the first global placement in
+       ``runs/r02_placement.rst``
    * - DR-9
      - At a 256-chip spread one cycle's reads cover 258 chips, two more than the history.
      - Minor
      - Spread bound of 504 half-chips (252 chips).
-     - Planned: assertion on the spread in the regenerator; ``spread_limit``
+     - An assertion in the finger combiner on every finger offset against the history; ``delays`` (a pass at 506
+       half-chips, which sets ``SPREAD`` and adds nothing) and ``worst`` (every user at exactly 504); model test
+       ``test_spread_beyond_bound_in_both_windows``
    * - DR-10
      - The clock pins stood on the south edge in the port table and on the north edge in the floorplan text.
      - Minor
@@ -93,49 +104,56 @@ First review
      - Minor
      - SRAM clocks about 1 ns early, hold buffers expected on data and mask at the fast corner. The specification's
        SRAM table gives the kit's figures.
-     - Hold at the fast corner in sign-off
+     - Hold at the fast corner in sign-off, not yet run, since no clock tree or routing exists yet
    * - DR-12
      - With write-back in place, a late window could not leave uncleaned as written.
      - Minor
      - Each word leaves as it stands in the ring, and the subtractor writes no word that has left. A window whose
        first word has left is not cleaned at all.
-     - Planned: ``overrun_late``, compared with the model word by word
+     - ``abandon`` (a window whose cleaning starts as its first words leave, compared word by word, and a window
+       committed too late to be cleaned). The run fails at present, see weakness 2
    * - DR-13
      - Nothing defined the output for the first 10,240 samples after a reset.
      - Minor
      - ``cln_valid`` stays low until 10,240 samples have been accepted from the first slot start.
-     - Planned: ``reset_cycles`` and ``first_output``; model test ``test_latency_and_untouched_without_users``
+     - Every run from the reset at its start, since ``cln_*`` must hold zero until the first expected sample;
+       ``core_reset`` and ``resets`` after a reset in mid-run; model test
+       ``test_latency_and_untouched_without_users``
    * - DR-14
      - Slot k's chips can need bits that the decoder writes only after the user's slot ends, and no deadline was set.
      - Minor
      - Deadlines at the tap commit and 20,000 cycles after the slot end, three records kept, and the outcome of a
        late write (the record as it stood) specified.
-     - Planned: ``decided_deadline`` and ``decided_late``
+     - ``decided`` (bits written before the commit, between the windows, after the window 1 passes and never,
+       each pass compared with the record as it stood when the pass started)
    * - DR-15
      - 32 users of four fingers can sum to 18 bits in a 16-bit bank word, and taps that already hold the gain would
        count it twice.
      - Minor
      - Impulses in units of 1/64 sample LSB with saturation in user order, and taps defined as the normalized channel
        with the gain folded in once per user.
-     - Planned: ``saturation``; model test ``test_saturation``
+     - ``saturation`` (six users of one code with full-scale taps, so that bank sums and cleaned samples clip);
+       model test ``test_saturation``
    * - DR-16
      - The user table's single port had no priority between the decided-bit writer, the regenerator and AXI.
      - Minor
      - The decided-bit writer first, then the regenerator with a holding register for its saves, then AXI.
-     - Planned: ``table_collisions``
+     - ``collisions`` (decided bits every other cycle, back-to-back AXI table accesses and the regenerator's state
+       saves on the user table)
    * - DR-17
      - The SRAMs' fast view is at -55 C while the cells' is at -40 C.
      - Minor
      - None in the design, because this is the kit as shipped. The specification notes it and sign-off takes the
        kit's views.
-     - Fast-corner sign-off
+     - Fast-corner sign-off, not yet run
    * - DR-18
      - E-TFCI, RSN and the happy bit are decided only after a subframe's last slot, too late for the first two slots.
      - Open for the final drop
      - The specification settles it: the final drop regenerates the E-DPCCH only in the third slot of each
        subframe, from passes that start after the bits' deadline, and the decoder delivers the bits with
        ``dec_slot = 2`` under that slot's deadline. The base reserves the fields and codes.
-     - Planned: the final drop's review and its runs for each TTI length
+     - Not yet covered. The final drop's review and its testbench runs for each TTI length come with the final
+       drop
 
 Second review
 =============
@@ -155,19 +173,25 @@ Second review
      - Serious
      - Bits of a symbol that ends after the slot end are due 20,000 cycles after the slot end, and second-window
        passes start no earlier. No such symbol has chips in the first window.
-     - Planned: ``crossing_bits`` (commit at the slot end, crossing bits written at 19,000 cycles)
+     - ``decided`` (with the commit 600 cycles after the slot end, one user's record written about 11,300
+       cycles after it is seen by the window 1 passes and not by window 0). A write in the last allowed cycle is
+       not driven, see weakness 5
    * - 2
      - The decided-bit port did not say which of the three slot records a write was for.
      - Serious
      - ``dec_slot[1:0]``, the user's slot number modulo 3, is a base port and selects the record.
-     - Planned: ``record_select``
+     - ``decided`` (the three records of one user written through ``dec_slot`` 0 to 2 and read back,
+       ``dec_slot = 3`` and the reserved field codes ignored); every run files its bits by ``dec_slot``
    * - 3
      - Enable and state-valid bits kept in the user table's SRAM come up random after power-up and survive a reset,
        so stale users ran with stale states.
      - Serious
      - One enable and one state-valid flop per user, with reset. Enabled users with zero taps still save their states.
        After a reset or an abandoned slot a user stays invalid until its next frame start.
-     - Planned: ``random_start``; model test ``test_new_user_waits_for_its_frame_start``
+     - ``core_reset`` and ``resets`` (``USER_ENABLE0`` and ``USER_VALID0`` read 0 after a core reset);
+       ``delays`` (a user with all-zero taps, its state words read back every slot); ``abandon`` and ``resets``
+       from a random state, which fail at present, see weakness 2; model test
+       ``test_new_user_waits_for_its_frame_start``
    * - 4
      - A 64-chip step bound fails whenever the largest-delay finger fades out, which moves the largest delay by up to
        252 chips in one slot.
@@ -175,21 +199,23 @@ Second review
      - The step bound is the legal spread, 252 chips. The worst slot at four lanes is 53,648 cycles. At five and six
        lanes the worst row misses the budget by 40 and 224 cycles, so those values need the next user's setup
        overlapped with the current pass.
-     - Planned: ``worst_case_budget`` and ``delay_steps``; model test ``test_budget_rows``
+     - ``worst`` (a 252-chip step for every user in every slot) and ``delays`` (steps at and beyond the bound);
+       model test ``test_budget_rows``
    * - 5
      - Halving the position minus the delay with the remainder dropped put each chip on two consecutive positions,
        so the filter's output was not the raised-cosine waveform (5.7 sample LSBs off).
      - Serious
      - A finger adds nothing where the position minus its delay is odd, so impulses are one chip apart.
-     - Model tests ``test_estimate_follows_the_raised_cosine`` and ``test_check_fails_for_held_chips``;
-       planned: ``nominal``
+     - ``workload`` (samples made of every user's DPCCH plus noise, compared with the model sample by sample) and
+       ``delays`` (fingers at odd and even delays); model tests ``test_estimate_follows_the_raised_cosine`` and
+       ``test_check_fails_for_held_chips``
    * - 6
      - A backward step from a state at a user frame start needs chips of the previous frame, which the generator
        cannot reach by stepping back from its reload value.
      - Minor
      - A backward step across chip 0 loads the frame-end state (y constant, x a fixed linear map of the code number)
        and steps back from there.
-     - Model test ``test_backward_step``; planned: ``delay_steps`` with a step back across a user frame start
+     - ``frame`` (a step of 250 chips back across a user's frame start); model test ``test_backward_step``
 
 Known weaknesses
 ================
