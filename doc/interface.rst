@@ -74,7 +74,7 @@ asserted. There is no ready, and samples may come at up to one per cycle. The fl
 The cleaned samples come out with ``cln_valid``, one for each input sample accepted once the output runs. Cleaned
 sample ``n`` is on the ``cln_*`` outputs in the cycle that follows the ``OUTPUT_DELAY``-th (5th) rising edge after the
 edge that accepted input sample ``n + 10,240``. ``cln_valid`` is high for that one cycle per sample, so the output has
-the same spacing as the input.
+the same spacing as the input. While ``cln_valid`` is low, ``cln_slot_start``, ``cln_i`` and ``cln_q`` are 0.
 
 Tap port
 --------
@@ -115,7 +115,8 @@ The slave serves one access at a time and has no outstanding transactions. It ra
 ``s_axi_wready`` together, in a cycle where both valids are high and no access is in progress. It raises
 ``s_axi_arready`` when ``s_axi_arvalid`` is high, no access is in progress and no write is waiting. A write and a read
 that arrive together are served write first. Responses are OKAY (``00``) or SLVERR (``10``), with read data 0 on
-SLVERR. Byte strobes are honoured in every writable register and in the user table.
+SLVERR. ``s_axi_rdata`` and ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low, and ``s_axi_bresp`` is 0 while
+``s_axi_bvalid`` is low. Byte strobes are honoured in every writable register and in the user table.
 
 An access to an AXI-domain register is answered in the cycle after it is accepted. An access to a core-domain register
 or to the user table takes the core handshake, two to eight ``axi_clk`` cycles, and is answered at once with SLVERR
@@ -176,7 +177,7 @@ Address   Name                  Access Fields
                                        [7] ``cln_valid`` is running
 ``0x114`` ``LATE_COUNT``        RW     Late slots, 16 bits, stops at 65,535; a write clears it
 ``0x118`` ``ABANDON_COUNT``     RW     Abandoned slots, 16 bits, stops at 65,535; a write clears it
-``0x11C`` ``SLOT_CYCLES``       RO     [16:0] cycles from the last finished slot's commit to its last write-back
+``0x11C`` ``SLOT_CYCLES``       RO     [16:0] cycles from the last finished slot's commit to its end
 ``0x120`` ``SLOT_CYCLES_MAX``   RW     [16:0] largest ``SLOT_CYCLES`` since reset; a write clears it
 ``0x200`` ``PILOT0`` to         RW     ``PILOTs`` at ``0x200 + 4 s``, slot number ``s`` from 0 to 14:
 ``0x238`` ``PILOT14``                  byte ``F`` holds the pilot bits of slot format ``F``, bit ``b`` for pilot

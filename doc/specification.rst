@@ -311,8 +311,9 @@ swaps the buffers. The block processes slot ``k`` as follows:
 6. The interpolator and subtractor clean window 1. The write-back of the last word ends the slot, the cycle count
    goes to ``SLOT_CYCLES`` and ``SLOT_DONE`` is set.
 
-A window without an enabled user is skipped, so a slot with no enabled user ends after the wait of step 4 and still
-sets ``SLOT_DONE``.
+A window without an enabled user is neither accumulated nor cleaned. A slot with no enabled user therefore ends
+after the wait of step 4. It still sets ``SLOT_DONE``, and its ``SLOT_CYCLES``, counted from the commit to that end,
+holds no cleaning time.
 
 A commit that comes before the first slot end after a reset is ignored. A commit for a slot that was not processed,
 because the frame timing was unknown when it started, swaps the buffers and does nothing else, and such a slot is not
