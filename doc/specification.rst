@@ -784,6 +784,36 @@ combiner, accumulator and regenerator outside passes, the interpolator and subtr
 register file between accesses. The register file has one gate for each writable byte, 60 for the pilot table and one
 for each byte of the enable bits, so these bytes need no load multiplexers.
 
+Port timing
+-----------
+
+Each port budget is the time that the logic outside the block takes, after the clock edge for an input and before
+the next edge for an output, measured against the mean arrival of the port's clock at the block's registers. The
+functional budgets of the data and AXI ports are the block's timing targets. The scan and reset figures are the
+ones that the constraints use, since the targets set none. For the hold checks the outside delay is taken as 0 in both
+modes.
+
+========================== =========== ========== ==========
+Ports                      Clock       Functional Scan shift
+========================== =========== ========== ==========
+``rx_*``                   ``clk``     5.0 ns     10.0 ns
+``tap_*``, ``dec_*``       ``clk``     5.5 ns     10.0 ns
+``cln_*``                  ``clk``     4.4 ns     10.0 ns
+``s_axi_*``, ``irq``       ``axi_clk`` 9.0 ns     10.0 ns
+``scan_in``, ``scan_out``  ``clk``     1.0 ns     10.0 ns
+``rst_n``, ``axi_aresetn`` none        5.0 ns     20.0 ns
+========================== =========== ========== ==========
+
+In shift mode the tester drives both clock ports with its 40 ns clock, launches every input up to 10 ns after its
+clock edge and samples every output 10 ns before the next edge. In functional mode the tester is idle, and the scan
+ports get a nominal 1 ns outside the block. That keeps them timed without taking much of the period from the last
+flop of a chain, which can sit far from its pin.
+
+The reset pins have no timing relation to either clock, so they get a maximum delay instead of a budget, and no hold
+check. In functional mode each pin feeds only the first flop of its own synchronizer, and the path from the pin to
+that flop must take at most 5 ns. In shift mode the pins reach the reset of every flop through the synchronizer
+bypass and the tester holds them still while it shifts. That path must take at most 20 ns, half the shift period.
+
 SRAM timing
 ===========
 
