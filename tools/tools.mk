@@ -93,6 +93,18 @@ fourstate-fails: $(FOURSTATE_DIR)/files.f
 	  || { tail -20 $(FOURSTATE_DIR)/no_reset.log; echo "the four-state bench failed for another reason"; exit 1; }
 	@echo "the four-state bench found unknown outputs without a reset, as it must"
 
+# Layout tool settings that the stages from the clock tree on take (flow/settings.tcl, tool_setup)
+LAYOUT_SETUP := tools/layout_setup.tcl
+
+# GDS merge, which the layout tool leaves to KLayout
+# $(1) script, $(2) log file, $(3) DEF, $(4) GDS, $(5) LEF files, $(6) cell layouts
+GDS_TOOL := klayout
+define merge_gds
+	@mkdir -p $(dir $(2))
+	$(PINNED) $(GDS_TOOL) -b -r $(1) -rd def_file=$(3) -rd gds_file=$(4) -rd layer_map=$(LAYER_MAP) \
+	  -rd lef_files='$(5)' -rd cell_layouts='$(6)' > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
 # Targets here must not become the default goal of the Makefile that includes this file.
 ifeq ($(fourstate_goal),)
 .DEFAULT_GOAL :=
