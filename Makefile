@@ -37,13 +37,24 @@ SRAM_LIBS_SLOW := $(foreach m,$(SRAMS),\
 WIRE_RC := $(PLATFORM)/setRC.tcl
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(WIRE_RC)
 
+# Fast corner, extraction rules and cell layouts, from the clock tree on
+CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIBS_FAST := $(foreach m,$(SRAMS),\
+  $(call platform_or_kit,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib))
+EXTRACTION_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+ROUTE_VIEWS := $(KIT_VIEWS) $(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(EXTRACTION_RULES)
+
 include tools/tools.mk
 
 FLOW_ENV := FLOW_TOP='$(TOP)' FLOW_DIR='$(FLOW_DIR)' FLOW_NETLIST='$(SYNTH_DIR)/$(TOP).v' \
   FLOW_SDC='$(FUNC_SDC)' FLOW_RC='$(WIRE_RC)' FLOW_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' \
-  FLOW_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)'
+  FLOW_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' FLOW_LIBS_FAST='$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)' \
+  FLOW_RCX='$(EXTRACTION_RULES)' FLOW_TOOL_SETUP='$(LAYOUT_SETUP)'
 
-.PHONY: all synth counts floorplan gpl place equiv picture clean-flow FORCE
+.PHONY: all synth counts floorplan gpl place cts grt route gds final layout equiv picture clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -74,8 +85,27 @@ PLACE_INPUTS := $(FLOW_DIR)/2_2_scan_stitch.odb $(FUNC_SDC) $(KIT_VIEWS) flow/se
   flow/timing_report.tcl
 $(eval $(call stamp,place,$(PLACE_INPUTS),))
 
+CTS_INPUTS := $(FLOW_DIR)/3_detail_place.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+  flow/clock_tree.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/corner_report.tcl
+$(eval $(call stamp,cts,$(CTS_INPUTS),))
+
+GRT_INPUTS := $(FLOW_DIR)/4_2_cts_repair.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+  flow/global_route.tcl flow/corner_report.tcl
+$(eval $(call stamp,grt,$(GRT_INPUTS),))
+
+ROUTE_INPUTS := $(FLOW_DIR)/5_1_global_route.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+  flow/detail_route.tcl flow/corner_report.tcl flow/clock_arrival.tcl flow/clock_report.tcl
+$(eval $(call stamp,route,$(ROUTE_INPUTS),))
+
+GDS_INPUTS := $(FLOW_DIR)/6_final.def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) \
+  flow/gds.py
+$(eval $(call stamp,gds,$(GDS_INPUTS),))
+
 PICTURE_INPUTS := $(FLOW_DIR)/3_detail_place.def flow/picture.tcl
 $(eval $(call stamp,picture,$(PICTURE_INPUTS),))
+
+ROUTE_PICTURE_INPUTS := $(FLOW_DIR)/6_final.def flow/route_picture.tcl
+$(eval $(call stamp,route_picture,$(ROUTE_PICTURE_INPUTS),))
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/units.csv
@@ -120,6 +150,41 @@ $(FLOW_DIR)/3_detail_place.odb: $(STAMPS)/place.sha
 	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/logs/3_detail_place.log)
 
 $(FLOW_DIR)/3_detail_place.def: $(FLOW_DIR)/3_detail_place.odb
+
+# Clock trees, then repair on propagated clocks at the slow and fast corners
+cts: $(FLOW_DIR)/4_2_cts_repair.odb
+
+$(FLOW_DIR)/4_2_cts_repair.odb: $(STAMPS)/cts.sha
+	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/logs/4_clock_tree.log)
+
+# Global routing with timing and antenna repair
+grt: $(FLOW_DIR)/5_1_global_route.odb
+
+$(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/grt.sha
+	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/logs/5_1_global_route.log)
+
+# Detailed routing, fill, and the final database, DEF and netlist
+route: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/route.sha
+	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/logs/5_2_detail_route.log)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+# GDS: the routed DEF merged with the kit's cell and SRAM layouts
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	$(call merge_gds,flow/gds.py,$(FLOW_DIR)/logs/6_gds.log,$(FLOW_DIR)/6_final.def,$@,\
+	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
+
+# Routed layout picture
+final: $(REPORTS)/route.png
+
+$(REPORTS)/route.png: $(STAMPS)/route_picture.sha
+	$(call picture,flow/route_picture.tcl,$(FLOW_DIR)/logs/route_picture.log)
+
+layout: gds final
 
 # Equivalence of the last netlist of the CI flow with the RTL
 equiv: $(FLOW_DIR)/2_2_scan_stitch.odb $(SYNTH_DIR)/$(TOP).v

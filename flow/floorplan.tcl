@@ -107,28 +107,32 @@ proc height_of {inst} { return [um [[$inst getMaster] getHeight]] }
 set places {}
 set gap $macro_edge_gap
 
-# West column: the ring SRAMs on the south edge, pins up
+# West column: banks 2 and up on the south edge, pins up
+# The wider centre channel lies in the south tier, where the bus and the register file meet the
+# combiner, and the narrower one in the north tier, which carries only the tap and decided-bit inputs.
 set x $gap
-foreach ring $rings {
-  lappend places [list $ring $x $gap MX]
-  set x [expr {$x + [width_of $ring] + $macro_gap}]
+set south_top 0
+foreach bank [lrange $banks 2 end] {
+  lappend places [list $bank $x $gap MX]
+  set x [expr {$x + [width_of $bank] + $macro_gap}]
+  set south_top [expr {max($south_top, $gap + [height_of $bank])}]
 }
-set ring_right [expr {$x - $macro_gap}]
-set ring_top [expr {$gap + [height_of [lindex $rings 0]]}]
+set south_right [expr {$x - $macro_gap}]
 
-# West column: banks 2 and up on the north edge, pins down
+# West column: the ring SRAMs on the north edge, pins down
 set x $gap
 set north_bottom $core_height
-foreach bank [lrange $banks 2 end] {
-  set y [expr {$core_height - $gap - [height_of $bank]}]
-  lappend places [list $bank $x $y R0]
-  set x [expr {$x + [width_of $bank] + $macro_gap}]
+foreach ring $rings {
+  set y [expr {$core_height - $gap - [height_of $ring]}]
+  lappend places [list $ring $x $y R0]
+  set x [expr {$x + [width_of $ring] + $macro_gap}]
   set north_bottom [expr {min($north_bottom, $y)}]
 }
 set north_right [expr {$x - $macro_gap}]
 
-# East column against the east edge: bank 0 south, pins up; the tap table above it, pins down across
-# the channel; the user table back to back with it, pins up; bank 1 north, pins down.
+# East column against the east edge: bank 0 south, pins up; the user table above it, pins down across
+# the channel; the tap table back to back with it, pins up; bank 1 north, pins down. The user table is
+# the widest macro, and its overhang stands in the wide south channel.
 set bank0 [lindex $banks 0]
 set bank1 [lindex $banks 1]
 set east_width [tcl::mathfunc::max [width_of $bank0] [width_of $bank1] [width_of $tap_table] [width_of $user_table]]
@@ -138,20 +142,20 @@ proc east_x {inst} {
 }
 set bank0_top [expr {$gap + [height_of $bank0]}]
 lappend places [list $bank0 [east_x $bank0] $gap MX]
-set tap_bottom [expr {$bank0_top + $pin_channel}]
-lappend places [list $tap_table [east_x $tap_table] $tap_bottom R0]
-set user_bottom [expr {$tap_bottom + [height_of $tap_table] + $back_gap}]
-lappend places [list $user_table [east_x $user_table] $user_bottom MX]
-set user_top [expr {$user_bottom + [height_of $user_table]}]
+set user_bottom [expr {$bank0_top + $pin_channel}]
+lappend places [list $user_table [east_x $user_table] $user_bottom R0]
+set tap_bottom [expr {$user_bottom + [height_of $user_table] + $back_gap}]
+lappend places [list $tap_table [east_x $tap_table] $tap_bottom MX]
+set tables_top [expr {$tap_bottom + [height_of $tap_table]}]
 set bank1_bottom [expr {$core_height - $gap - [height_of $bank1]}]
 lappend places [list $bank1 [east_x $bank1] $bank1_bottom R0]
 
 # Channels that pin edges face
 set channels [dict create \
-  "ring band" [expr {$north_bottom - $ring_top}] \
-  "bank 0 to tap table" $pin_channel \
-  "user table to bank 1" [expr {$bank1_bottom - $user_top}] \
-  "centre, south tier" [expr {[east_x $bank0] - $ring_right}] \
+  "ring band" [expr {$north_bottom - $south_top}] \
+  "bank 0 to user table" $pin_channel \
+  "tap table to bank 1" [expr {$bank1_bottom - $tables_top}] \
+  "centre, south tier" [expr {[east_x $user_table] - $south_right}] \
   "centre, north tier" [expr {[east_x $bank1] - $north_right}]]
 dict for {name width} $channels {
   if {$width < $min_channel} {
@@ -186,13 +190,13 @@ foreach place $places {
 proc die_x {x} { return [expr {$::core_margin + $x}] }
 proc die_y {y} { return [expr {$::core_margin + $y}] }
 set edge_sets [list \
-  left [list [die_y [expr {$ring_top + $pin_edge_margin}]] [die_y [expr {$north_bottom - $pin_edge_margin}]]] \
+  left [list [die_y [expr {$south_top + $pin_edge_margin}]] [die_y [expr {$north_bottom - $pin_edge_margin}]]] \
     {rx_*} \
-  right [list [die_y [expr {$user_top + $pin_edge_margin}]] [die_y [expr {$bank1_bottom - $pin_edge_margin}]]] \
+  right [list [die_y [expr {$tables_top + $pin_edge_margin}]] [die_y [expr {$bank1_bottom - $pin_edge_margin}]]] \
     {cln_*} \
   top [list [die_x [expr {$north_right + $pin_edge_margin}]] [die_x [expr {[east_x $bank1] - $pin_edge_margin}]]] \
     {tap_* dec_*} \
-  bottom [list [die_x [expr {$ring_right + $pin_edge_margin}]] [die_x [expr {[east_x $bank0] - $pin_edge_margin}]]] \
+  bottom [list [die_x [expr {$south_right + $pin_edge_margin}]] [die_x [expr {[east_x $bank0] - $pin_edge_margin}]]] \
     {s_axi_* irq clk rst_n axi_aclk axi_aresetn test_mode scan_*}]
 set placed_ports {}
 foreach {edge span patterns} $edge_sets {

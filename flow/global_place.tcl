@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 # constraints hold constant, are buffered with the scan enable tree later.
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density $place_density
+global_placement {*}$place_options -density $place_density
 save_stage 2_1_global_place
 source [file dirname [info script]]/density.tcl
 

@@ -40,6 +40,7 @@ set signal_layers Metal2-Metal5
 
 # Placement
 set place_density 0.60
+set place_options {-timing_driven -routability_driven -routability_target_rc_metric 0.7 -routability_max_inflation_ratio 6 -routability_inflation_ratio_coef 3}
 set setup_margin 0.2
 set density_unit u_finger_combiner
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
@@ -59,6 +60,33 @@ set scan_twins {
 set clock_ports {clk axi_aclk}
 set synchronized_inputs {rst_n axi_aresetn}
 
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster or buffer drives more than 8 pins.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_buffer sg13g2_buf_8
+set sram_branch_buffer sg13g2_buf_16
+set axi_delay_buffer sg13g2_buf_2
+set axi_delay_stages_max 40
+
+# Repair after the tree
+set hold_margin 0.08
+
+# Global routing
+# Capacity kept back by layer: Metal2 carries most pin access and would slow detailed routing if filled.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Detailed routing and fill
+# Fill cells only: the decap cells break the kit's rule M1.b.
+set route_time_limit 5400
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Timing report
 set report_paths 20
 
@@ -77,13 +105,31 @@ proc read_constraints {} {
   set_dont_use $::layout_dont_use
 }
 
-proc load_stage {name} {
-  foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+# From the clock tree on, stages time the slow corner for setup and the fast one for hold.
+proc load_stage {name {corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty $lib
+    }
+  } else {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_LIBS_FAST) {
+      read_liberty -corner fast $lib
+    }
   }
   read_db $::flow_dir/$name.odb
   read_constraints
   set_routing_layers -signal $::signal_layers
+}
+
+# Settings of the layout tool itself, from tools/, for the stages from the clock tree on
+proc tool_setup {} {
+  if {[info exists ::env(FLOW_TOOL_SETUP)] && $::env(FLOW_TOOL_SETUP) ne ""} {
+    source $::env(FLOW_TOOL_SETUP)
+  }
 }
 
 proc save_stage {name} {

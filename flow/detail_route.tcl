@@ -1,0 +1,34 @@
+# Detailed routing, fill cells and the final database, DEF and netlist
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/corner_report.tcl
+set clock_tree_built 1
+load_stage 5_1_global_route {slow fast}
+tool_setup
+set_propagated_clock [all_clocks]
+
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+save_stage 5_2_route
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage 6_final
+write_verilog $flow_dir/6_final.v
+
+# Checks and extracted timing
+set record [open $report_dir/route.txt w]
+puts $record "router_violations [detailed_route -check_only -verbose 0]"
+puts $record "wiring_faults [check_wiring]"
+puts $record "antenna_violations [check_antennas -report_file $report_dir/antennas.txt]"
+close $record
+extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+corner_report $report_dir/timing_route.txt "Routed, extracted wires"
+report_checks -path_delay max -scenes slow -group_path_count $report_paths -sort_by_slack -digits 3 \
+  > $report_dir/timing_route_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count $report_paths -sort_by_slack -digits 3 \
+  > $report_dir/timing_route_hold.txt
+source [file dirname [info script]]/clock_arrival.tcl
+set clock_report $report_dir/clock_tree_route.txt
+source [file dirname [info script]]/clock_report.tcl
