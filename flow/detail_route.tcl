@@ -14,15 +14,22 @@ save_stage 5_2_route
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Router markers, open wiring and antennas on the filled layout
+set router_violations [detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt -verbose 0]
+set wiring_faults [check_wiring]
+set antenna_violations [check_antennas -report_file $report_dir/antennas.txt]
+set record [open $report_dir/route.txt w]
+puts $record "router_violations $router_violations"
+puts $record "wiring_faults $wiring_faults"
+puts $record "antenna_violations $antenna_violations"
+close $record
+
+# The database and DEF are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_verilog $flow_dir/6_final.v
 
-# Checks and extracted timing
-set record [open $report_dir/route.txt w]
-puts $record "router_violations [detailed_route -check_only -verbose 0]"
-puts $record "wiring_faults [check_wiring]"
-puts $record "antenna_violations [check_antennas -report_file $report_dir/antennas.txt]"
-close $record
+# Extracted timing and the clock trees on routed wires
 extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
 corner_report $report_dir/timing_route.txt "Routed, extracted wires"
 report_checks -path_delay max -scenes slow -group_path_count $report_paths -sort_by_slack -digits 3 \

@@ -77,14 +77,15 @@ set axi_delay_stages_max 40
 set hold_margin 0.08
 
 # Global routing
-# Capacity kept back by layer: Metal2 carries most pin access and would slow detailed routing if filled.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Capacity kept back by layer. Metal2 carries the pin access, but the centre channels need every
+# upright track (Metal2 and Metal4) to carry the traffic between the tiers, so little is held back.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 
 # Detailed routing and fill
 # Fill cells only: the decap cells break the kit's rule M1.b.
-set route_time_limit 5400
+set route_time_limit 3300
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Timing report
