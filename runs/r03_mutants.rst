@@ -26,13 +26,11 @@ Control logic  18       20     70%
 The general draw misses its bar by one mutant, and the control draw passes. One further mutant was set aside by the
 check's own rule (it changes only idle RAM pins, unused reads or scan mode).
 
-The seven survivors (five of the general draw, two of the control draw) each need a better test, listed in ``signoff/pending`` until the testbench catches
-them:
-
-- ``finger_combiner.sv``: ``sum_valid`` stuck at 1 in the busy term (clock gate enable only).
-- ``chip_regenerator.sv``: clock gate enable stuck at 1.
-- ``ring_arbiter.sv``: ``subtract_ring_read_valid`` not reset.
-- ``sample_writer.sv``: ``slot_timed`` inverted at a slot start.
-- ``clock_gate.sv``: a pilot byte's gated clock inverted.
-- ``interpolator_subtractor.sv``: ``!checking`` stuck at 1.
-- ``register_file.sv``: the table-access match stuck at 0 in ``core_error``.
+After the testbench gained checks of ``SLOT_CYCLES_MAX`` and of ``core_error`` (commit ``59e650b``), the control
+draw caught 19 of 20. Two later runs of the same commit (``947b3bc``) on a loaded machine gave different verdicts
+for the general draw: one set survivor 0 aside as a power-only enable and passed (26 of 30), the other left it a
+survivor (25 of 30). The check gives each such proof about a minute, so the outcome follows the machine's load.
+The remaining survivors cannot be seen at the ports: two clock-gate enables that only save power, a clock inverted
+at one pilot-byte clock gate (the byte's register is written again before any read in every run), the ring
+arbiter's read-valid without reset, and a ``slot_timed`` inversion that cancels out over a slot. They stand in the
+review's weaknesses. Coverage and mutants stay out of CI until every bench run passes (``make mutants`` runs them).
