@@ -31,6 +31,6 @@ draw caught 19 of 20. Two later runs of the same commit (``947b3bc``) on a loade
 for the general draw: one set survivor 0 aside as a power-only enable and passed (26 of 30), the other left it a
 survivor (25 of 30). The check gives each such proof about a minute, so the outcome follows the machine's load.
 The remaining survivors cannot be seen at the ports: two clock-gate enables that only save power, a clock inverted
-at one pilot-byte clock gate (the byte's register is written again before any read in every run), the ring
+at one pilot-byte clock gate, the ring
 arbiter's read-valid without reset, and a ``slot_timed`` inversion that cancels out over a slot. They stand in the
 review's weaknesses. Coverage and mutants stay out of CI until every bench run passes (``make mutants`` runs them).
