@@ -104,10 +104,22 @@ proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   source $::env(FLOW_RC)
   set_dont_use $::layout_dont_use
+
+  # Port hold with both corners loaded
+  # In a session with the slow and fast corners, the fast corner's port budgets take a reference clock
+  # arrival that mixes the corners, and hold repair padded the tap inputs with 2 ns of delay gates that
+  # a fast-corner timer alone finds unneeded (+2.0 ns of slack). Hold at the ports is left to sign-off,
+  # which times one corner at a time.
+  if {$::loaded_corners eq "slow fast"} {
+    set_false_path -hold -from [all_inputs -no_clocks]
+    set_false_path -hold -to [all_outputs]
+  }
 }
 
 # From the clock tree on, stages time the slow corner for setup and the fast one for hold.
+set loaded_corners slow
 proc load_stage {name {corners slow}} {
+  set ::loaded_corners $corners
   if {$corners eq "slow"} {
     foreach lib $::env(FLOW_LIBS) {
       read_liberty $lib
