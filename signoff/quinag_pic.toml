@@ -52,3 +52,9 @@ scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizers, and the tester holds both resets inactive while it shifts"
+
+# Reserved inputs
+[[allow]]
+what = "unread_input"
+names = ["dec_bits[2]", "dec_bits[3]", "dec_bits[4]", "dec_bits[5]", "dec_bits[6]", "dec_bits[7]", "dec_bits[8]", "dec_bits[9]"]
+reason = "the base revision reads only the TFCI, FBI and TPC bits; the upper bits carry the final drop's E-TFCI field on the same port"
