@@ -16,7 +16,10 @@ global_connect
 check_placement -verbose
 
 # Router markers, open wiring and antennas on the filled layout
-set router_violations [detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt -verbose 0]
+detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt -verbose 0
+set handle [open $report_dir/route_drc_final.rpt]
+set router_violations [regexp -all {violation type:} [read $handle]]
+close $handle
 set wiring_faults [check_wiring]
 set antenna_violations [check_antennas -report_file $report_dir/antennas.txt]
 set record [open $report_dir/route.txt w]
