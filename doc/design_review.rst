@@ -7,7 +7,7 @@ specification's first version stood. Each row gives the case that failed, how se
 design (or why nothing did), and the run or check that covers it. Testbench runs carry their names from the
 testbench's run table in ``tests/README.rst``, and tests of the Python reference model are called model tests. A run
 that fails at present is named with its weakness. The last table lists the known weaknesses that are still open, in
-the RTL and in its verification.
+the RTL, in its verification and in the layout.
 
 First review
 ============
@@ -83,9 +83,10 @@ First review
        which reached 63% density.
      - Serious
      - A 785 um east column, the combiner in a centre channel between all four banks, and the streamer beside the
-       ring.
-     - ``scripts/check_floorplan.py``; the combiner region's density after the first global placement in
-       ``runs/r02_placement.rst``
+       ring. The arrangement as built is in the specification's floorplan section.
+     - ``scripts/check_floorplan.py`` in CI (macro orientation, every pin edge facing at least 100 um, pin sides,
+       utilization), and the density map of the first global placement (``flow/density.tcl``), which puts the
+       combiner's region at a mean of 57% and 74% at the 90th percentile
    * - DR-9
      - At a 256-chip spread one cycle's reads cover 258 chips, two more than the history.
      - Minor
@@ -270,3 +271,14 @@ Known weaknesses
      - Minor
      - None needed in the design, since the first window 1 pass starts at least three cycles later.
      - Not covered. ``decided`` writes the crossing record about 11,300 cycles after the slot end
+   * - 6
+     - The routed base does not close. The router leaves about 10,900 violation markers, and about 9% of the die is
+       over global-route capacity, because the macros take 65.5% of the core and the centre channels are short of
+       vertical tracks for the traffic between the tiers (65% of the congested global-route cells lack vertical
+       tracks).
+     - Serious
+     - Open. Turning the west column over and swapping the tables cut the share over capacity from 14% to 9%, and
+       global routing already keeps back only 10% of Metal4 and Metal5. The outline is fixed by the 50% utilization
+       target, so the channels and the placement are what is left to change.
+     - The routing stage (``make route``), whose reports give the overflow and the router's violations. It is not
+       listed in ``signoff/pending`` yet

@@ -845,8 +845,11 @@ still expected on data and mask inputs at the fast corner, where a clock advance
 The kit's SRAM fast view is at -55 C while the standard cells' fast view is at -40 C. Sign-off takes the kit's views as
 they are, so fast-corner paths that end at an SRAM pin mix the two temperatures.
 
-Floorplan outline
-=================
+Floorplan
+=========
+
+Outline
+-------
 
 Utilization is the standard-cell area without fill, tap or decap cells over the core area minus the macro area. The
 core is sized so that the scan-inserted base netlist reaches 50%, and the final drop lands near 54% in the same
@@ -862,6 +865,74 @@ User table                    1      784.48 x 118.78        0.093
 Total                         8                             2.229
 ============================= ====== ====================== ==================
 
-With the estimate of 0.63 mm2 of cells, the core needs 2.229 + 2 x 0.63 = 3.49 mm2. A 2:1 rectangle of that area
-is 2,640 x 1,320 um, with 64% of it in macros. This is the first estimate. The floorplan script computes the core
-again from the synthesized cell area, and the outline is frozen with the base revision.
+With the first estimate of 0.63 mm2 of cells, the core needs 2.229 + 2 x 0.63 = 3.49 mm2, a 2:1 rectangle of 2,640 x
+1,320 um with 64% of it in macros. The floorplan script derives the core again from the synthesized netlist. It counts
+each flop with the area of its scan twin, because the flops are swapped after the floorplan. The base netlist holds
+0.577 mm2 of cells, so the core needs 2.229 + 2 x 0.577 = 3.384 mm2 and a height of 1,300.8 um. The height is rounded
+up to 345 rows of 3.78 um and the width to the 0.48 um site, which gives a core of 2,608.32 x 1,304.10 um (3.40 mm2)
+inside a 10.08 um margin, and a die of 2,628.48 x 1,324.26 um. The rounding leaves the measured utilization at the
+floorplan at 49.3%, and the macros take 65.5% of the core. The outline is frozen with the base revision.
+
+Macro placement
+---------------
+
+Every SRAM of the kit has its pins on its bottom edge (Metal2), so orientation R0 turns them south and MX turns them
+north. Macros stand 10 um in from the core edge and 20 um apart, and every pin edge faces a channel of at least 100 um.
+The west column holds banks 2 and 3 on the south edge and the two ring SRAMs on the north edge, with the ring band
+between them. The east column stands against the east edge and is 785 um wide, the width of the user table. Bank 0
+is on the south edge and bank 1 on the north edge. The user table faces bank 0 across a 100 um channel, and the tap
+table stands back to back with it, 20 um above, and faces bank 1. The arrangement as built, in core coordinates:
+
+================ ============== ======================= ======================= ===========
+Region           Macro          x (um)                  y (um)                  Pins face
+================ ============== ======================= ======================= ===========
+West, north edge Ring SRAM 0    10.08 to 794.56         667.40 to 1,294.10      down (R0)
+West, north edge Ring SRAM 1    814.56 to 1,599.04      667.40 to 1,294.10      down (R0)
+West, south edge Bank 2         10.08 to 695.57         10.00 to 395.37         up (MX)
+West, south edge Bank 3         715.68 to 1,401.17      10.00 to 395.37         up (MX)
+East, north edge Bank 1         1,912.80 to 2,598.29    908.73 to 1,294.10      down (R0)
+East             Tap table      1,895.52 to 2,598.35    634.15 to 771.12        up (MX)
+East             User table     1,813.92 to 2,598.40    495.37 to 614.15        down (R0)
+East, south edge Bank 0         1,912.80 to 2,598.29    10.00 to 395.37         up (MX)
+================ ============== ======================= ======================= ===========
+
+The floorplan script finds the macros by their masters, places them from the macro sizes and fails when a channel
+comes out under 100 um. It records these channel widths:
+
+====================== ======================================== ===========
+Channel                Edges that bound it                      Width (um)
+====================== ======================================== ===========
+Ring band              Banks 2 and 3, ring SRAMs                272.0
+Bank 0 to user table   Bank 0, user table                       100.0
+Tap table to bank 1    Tap table, bank 1                        137.6
+Centre, south tier     Bank 3, user table                       412.9
+Centre, north tier     Ring SRAM 1, bank 1                      313.9
+====================== ======================================== ===========
+
+The logic fills the channels, and no unit is fenced into a region. The ring band is meant for the sample writer, the
+ring arbiter, the interpolator and subtractor, the output streamer and lanes 2 and 3 of the accumulator. The finger
+combiner and the chip regenerator belong in the centre channel, between all four banks and beside the tables, and lanes
+0 and 1 of the accumulator and the table writers in the east channels. The centre channel is wider in the south tier
+(511.6 um between bank 3 and bank 0, 412.9 um where the user table overhangs), because the bus and the register file
+meet the combiner there, while the north tier carries only the tap and decided-bit inputs. Every macro keeps a 10 um
+halo free of cells.
+
+The plan's first arrangement had the ring SRAMs on the south edge, banks 2 and 3 on the north edge, and the tap table
+below the user table. Its first routed run overflowed global routing at the channel mouths, and the arrangement above
+cut the share of the die over capacity from 14% to 9%. That is still not closed, so routing remains open.
+
+Pins
+----
+
+Pins sit on Metal2 on the north and south edges and on Metal3 on the west and east edges, at least 15 um from the
+macros that bound their span:
+
+====== ==================================================================== ===================================
+Edge   Ports                                                                Span in core coordinates (um)
+====== ==================================================================== ===================================
+West   ``rx_*``                                                             y 410.4 to 652.4 (ring band)
+East   ``cln_*``                                                            y 786.1 to 893.7 (below bank 1)
+North  ``tap_*``, ``dec_*``                                                 x 1,614.0 to 1,897.8 (centre)
+South  ``s_axi_*``, ``irq``, ``clk``, ``rst_n``, ``axi_aclk``,              x 1,416.0 to 1,897.8 (centre)
+       ``axi_aresetn``, ``test_mode``, ``scan_*``
+====== ==================================================================== ===================================
