@@ -213,7 +213,7 @@ PLACED_DEF := $(FLOW_DIR)/2_2_scan_stitch.def
 CHECK_DIR := $(BUILD)/checks
 CI_STEPS := ci-signoff gpl equiv early check-floorplan check-floorplan-fails fourstate fourstate-fails
 
-.PHONY: ci ci-signoff mutants bench early check-floorplan check-floorplan-fails
+.PHONY: ci ci-signoff mutants signoff readme-picture bench early check-floorplan check-floorplan-fails
 
 # Every step runs even after one has failed, so that one CI run reports them all. Steps that read the
 # placed layout are counted as failed, without a second attempt at the flow, once gpl has failed.
@@ -246,6 +246,16 @@ ci-signoff:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j 6 --out $(BUILD)/signoff/mutants
+
+# The README's picture: the routed layout, scaled down and reduced to 48 colours
+readme-picture: $(REPORTS)/route.png
+	convert $(REPORTS)/route.png -resize 720x -colors 48 +dither doc/images/layout.png
+
+# Whole sign-off: the layout to GDS, the sign-off command, then the project's own checks. A failing step
+# stops here only after the command has written its report.
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+	  $(MAKE) --no-print-directory check-floorplan fourstate || status=1; exit $$status
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench

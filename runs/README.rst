@@ -4,12 +4,19 @@ Runs
 
 One row per run that decided something. Slack figures are at the slow corner (1.08 V, 125 C) with 5% derates and
 0.33 ns setup uncertainty, on ``clk`` unless noted. Stages before the clock tree use ideal clocks, so hold is not
-judged there. Area is standard-cell area without fill, tap or decap.
+judged there. Area is standard-cell area without fill, tap or decap. Overflow is the share of the die over global-route
+capacity. Routed figures are from sign-off's own extraction, hold at the fast corner.
 
-===== =========== ============================ ========== ========= ======= ======== ===== ============ ======================
-Run   Commit      Stage reached                WNS (ns)   TNS (ns)  Hold    Overflow DRC   Area (um2)   Record
-===== =========== ============================ ========== ========= ======= ======== ===== ============ ======================
-r01   ``3013b5d`` synthesis, LANES 3 to 6      n/a        n/a       n/a     n/a      n/a   see record   `r01 <r01_cell_counts.rst>`_
-r02   ``3013b5d`` detailed placement           +0.872     0.000     n/a     n/a      n/a   577,554      `r02 <r02_placement.rst>`_
-r03   ``5c5a65f`` mutation check (RTL)         n/a        n/a       n/a     n/a      n/a   n/a          `r03 <r03_mutants.rst>`_
-===== =========== ============================ ========== ========= ======= ======== ===== ============ ======================
+=== =========== ======================= ======== ======== ========= ======== ====== ========== =============================
+Run Commit      Stage reached           WNS (ns) TNS (ns) Hold (ns) Overflow DRC    Area (um2) Record
+=== =========== ======================= ======== ======== ========= ======== ====== ========== =============================
+r01 ``3013b5d`` synthesis, LANES 3 to 6 n/a      n/a      n/a       n/a      n/a    see record `r01 <r01_cell_counts.rst>`_
+r02 ``3013b5d`` detailed placement      +0.872   0.000    n/a       n/a      n/a    577,554    `r02 <r02_placement.rst>`_
+r03 ``5c5a65f`` mutation check (RTL)    n/a      n/a      n/a       n/a      n/a    n/a        `r03 <r03_mutants.rst>`_
+r04 ``b7bafaa`` detailed route, GDS     -1.147   -42.59   -0.071    9%       17,719 n/a        `r04 <r04_first_route.rst>`_
+r05 ``f84475f`` detailed route, GDS     -2.921   -81.08   -0.153    9%       10,925 651,994    `r05 <r05_second_route.rst>`_
+r06 ``e83b188`` detailed placement      +0.798   0.000    n/a       n/a      n/a    577,417    below
+=== =========== ======================= ======== ======== ========= ======== ====== ========== =============================
+
+r06 is the placement of the arrangement that r04 and r05 routed, from a clean clone, with the same settings as
+CI: worst setup slack on ``clk`` +0.798 ns and on ``axi_clk`` +7.613 ns, ideal clocks, 49.26% utilization.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 r01: first cell counts for every LANES
-=====================================
+======================================
 
 ``make counts`` synthesized the full RTL at the slow corner for LANES = 3, 4, 5 and 6, with registers kept as the
 sign-off checks need them, at commit ``3013b5d``. Counts are cells per unit instance, SRAM macros included (one
