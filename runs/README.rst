@@ -16,7 +16,9 @@ r03 ``5c5a65f`` mutation check (RTL)    n/a      n/a      n/a       n/a      n/a
 r04 ``b7bafaa`` detailed route, GDS     -1.147   -42.59   -0.071    9%       17,719 n/a        `r04 <r04_first_route.rst>`_
 r05 ``f84475f`` detailed route, GDS     -2.921   -81.08   -0.153    9%       10,925 651,994    `r05 <r05_second_route.rst>`_
 r06 ``e83b188`` detailed placement      +0.798   0.000    n/a       n/a      n/a    577,417    below
+r07 ``3473f27`` whole sign-off of r05   -2.921   -81.08   -0.153    9%       14,764 651,994    `r07 <r07_signoff.rst>`_
 === =========== ======================= ======== ======== ========= ======== ====== ========== =============================
 
-r06 is the placement of the arrangement that r04 and r05 routed, from a clean clone, with the same settings as
-CI: worst setup slack on ``clk`` +0.798 ns and on ``axi_clk`` +7.613 ns, ideal clocks, 49.26% utilization.
+r06 is the placement of the arrangement that r04 and r05 routed, from a clean clone, with the same settings as CI:
+worst setup slack on ``clk`` +0.798 ns and on ``axi_clk`` +7.613 ns, ideal clocks, 49.26% utilization. The DRC
+column gives router markers: the flow's count for r04 and r05, and sign-off's router check for r07.
