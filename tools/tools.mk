@@ -93,6 +93,16 @@ fourstate-fails: $(FOURSTATE_DIR)/files.f
 	  || { tail -20 $(FOURSTATE_DIR)/no_reset.log; echo "the four-state bench failed for another reason"; exit 1; }
 	@echo "the four-state bench found unknown outputs without a reset, as it must"
 
+# Scan shift simulation of a layout netlist
+# $(1) netlist, $(2) chain table, $(3) work folder, which gets the file list and scan_shift.log. It is one
+# shell command, so that a caller can test its status. The cell models run with zero delays and no timing
+# checks, and every flop starts unknown.
+SCAN_SHIFT_TIMEOUT_S ?= 600
+scan_shift = mkdir -p $(3) && { printf '%s\n' $(filter %_pkg.sv,$(RTL_FILES)) $(1) tb/scan_shift_tb.sv; \
+  printf -- '-v %s\n' $(FOURSTATE_MODELS); } > $(3)/files.f \
+  && $(PINNED) timeout $(SCAN_SHIFT_TIMEOUT_S) poppy sim -f $(3)/files.f --top scan_shift_tb -nospecify \
+  --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) +chains=$(2) > $(3)/scan_shift.log 2>&1
+
 # Layout tool settings that the stages from the clock tree on take (flow/settings.tcl, tool_setup)
 LAYOUT_SETUP := tools/layout_setup.tcl
 
