@@ -211,14 +211,15 @@ FORCE:
 SIGNOFF_CONFIG := signoff/quinag_pic.toml
 PLACED_DEF := $(FLOW_DIR)/2_2_scan_stitch.def
 CHECK_DIR := $(BUILD)/checks
-CI_STEPS := ci-signoff gpl equiv early check-floorplan check-floorplan-fails fourstate fourstate-fails
+CI_STEPS := ci-signoff gpl equiv early check-floorplan check-floorplan-fails fourstate fourstate-fails \
+  scanshift-placed scanshift-fails-placed
 
 .PHONY: ci ci-signoff mutants signoff readme-picture bench early check-floorplan check-floorplan-fails
 
 # Every step runs even after one has failed, so that one CI run reports them all. Steps that read the
 # placed layout are counted as failed, without a second attempt at the flow, once gpl has failed.
 # A failing own check whose name stands in signoff/pending is open, and one that passes must leave it.
-CI_AFTER_GPL := equiv early check-floorplan
+CI_AFTER_GPL := equiv early check-floorplan scanshift-placed scanshift-fails-placed
 CI_PENDABLE := fourstate
 
 ci:
@@ -255,7 +256,8 @@ readme-picture: $(REPORTS)/route.png
 # stops here only after the command has written its report.
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
-	  $(MAKE) --no-print-directory check-floorplan fourstate || status=1; exit $$status
+	  $(MAKE) --no-print-directory check-floorplan fourstate || status=1; \
+	  $(MAKE) --no-print-directory scanshift scanshift-fails || status=1; exit $$status
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
@@ -277,3 +279,33 @@ check-floorplan-fails:
 	@grep -q 'rx_valid is on the east edge, not the west' $(CHECK_DIR)/rx_pin_on_east_edge.log \
 	  || { cat $(CHECK_DIR)/rx_pin_on_east_edge.log; echo "the floorplan check failed for another reason"; exit 1; }
 	@echo "the floorplan check rejected the misplaced pin, as it must"
+
+# Scan shift through every chain of a layout netlist, and the same bench on a copy in which two flops of
+# one chain have their scan inputs swapped, which it must fail with that chain's new length.
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.tsv
+SCAN_DIR ?= $(BUILD)/scanshift
+SCAN_BROKEN_CHAIN := 3
+
+.PHONY: scanshift scanshift-fails scanshift-placed scanshift-fails-placed
+
+scanshift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR)/pass) \
+	  || { grep -v '^ *$$' $(SCAN_DIR)/pass/scan_shift.log | tail -20; exit 1; }
+	@grep '^scanshift:' $(SCAN_DIR)/pass/scan_shift.log
+
+scanshift-fails: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)/broken
+	python3 scripts/break_scan_chain.py --chain $(SCAN_BROKEN_CHAIN) $(SCAN_NETLIST) $(SCAN_CHAINS) \
+	  $(SCAN_DIR)/broken/$(TOP).v > $(SCAN_DIR)/broken/expected.txt
+	@if $(call scan_shift,$(SCAN_DIR)/broken/$(TOP).v,$(SCAN_CHAINS),$(SCAN_DIR)/broken); then \
+	  echo "the scan shift bench passed a netlist with a broken chain"; exit 1; fi
+	@grep -q -F -f $(SCAN_DIR)/broken/expected.txt $(SCAN_DIR)/broken/scan_shift.log \
+	  && grep -q '^scanshift: [0-9]* passed, 1 failed' $(SCAN_DIR)/broken/scan_shift.log \
+	  || { grep -v '^ *$$' $(SCAN_DIR)/broken/scan_shift.log | tail -20; \
+	    echo "the scan shift bench failed for another reason"; exit 1; }
+	@echo "the scan shift bench found chain $(SCAN_BROKEN_CHAIN) broken, as it must"
+
+# CI runs both on the netlist of global placement, which has the same chains without the repair buffers.
+scanshift-placed scanshift-fails-placed:
+	@$(MAKE) --no-print-directory $(@:-placed=) SCAN_NETLIST=$(FLOW_DIR)/2_2_scan_stitch.v SCAN_DIR=$(SCAN_DIR)/placed
