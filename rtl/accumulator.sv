@@ -214,12 +214,19 @@ module accumulator
   end
 
   // Checks
+  // The checks start at the first fall of reset_n, which clears every flop on that reset whatever its clock. A clk
+  // edge with the reset low is not enough, because flops behind a stopped clock gate see no edge.
+  logic checks_armed = 1'b0;
+
+  always @(negedge reset_n) begin
+    checks_armed <= 1'b1;
+  end
+
   // Rows of one pass use distinct addresses, and a pass lasts far longer than the pipeline, so a read never meets a
   // write still on its way to the same address. The banks have no bypass and would return the old word.
-  // Judged only out of reset, since the flops are unknown before it acts.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (reset_n && port_a_read[lane]) begin
+      if (checks_armed && reset_n && port_a_read[lane]) begin
         assert (!(wait_valid && row_lanes(wait_address)[lane] && wait_address == port_a_address));
         assert (!(add_valid && row_lanes(add_address)[lane] && add_address == port_a_address));
         assert (!(write_enable[lane] && write_address == port_a_address));
@@ -227,10 +234,10 @@ module accumulator
                   && request_address == port_a_address));
       end
     end
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(bank_owner && request_valid));
     end
-    if (reset_n && sum_valid) begin
+    if (checks_armed && reset_n && sum_valid) begin
       assert (sum_lanes == row_lanes(sum_address));
     end
   end

@@ -857,8 +857,16 @@ module chip_regenerator
   end
 
   // Checks
+  // The checks start at the first fall of reset_n, which clears every flop on that reset whatever its clock. A clk
+  // edge with the reset low is not enough, because flops behind a stopped clock gate see no edge.
+  logic checks_armed = 1'b0;
+
+  always @(negedge reset_n) begin
+    checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       if (pass_start) begin
         assert (phase == IDLE);
       end

@@ -332,10 +332,18 @@ module finger_combiner
   assign busy = reading || stage1_valid || stage2_valid || sum_valid;
 
   // Checks
+  // The checks start at the first fall of reset_n, which clears every flop on that reset whatever its clock. A clk
+  // edge with the reset low is not enough, because flops behind a stopped clock gate see no edge.
+  logic checks_armed = 1'b0;
+
+  always @(negedge reset_n) begin
+    checks_armed <= 1'b1;
+  end
+
   // One cycle's reads reach floor((offset + LANES - 1) / 2) chips past the row's first chip, which must stay inside
   // the history. The regenerator bounds the spread, so this fires only on a broken pass set-up.
   always_ff @(posedge gated_clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       if (combine_start) begin
         for (int finger = 0; finger < 4; finger++) begin
           assert (int'(finger_offset[finger]) + LANES <= 2 * HISTORY_CHIPS);

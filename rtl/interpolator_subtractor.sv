@@ -359,10 +359,18 @@ module interpolator_subtractor
   end
 
   // Checks
+  // The checks start at the first fall of reset_n, which clears every flop on that reset whatever its clock. A clk
+  // edge with the reset low is not enough, because flops behind a stopped clock gate see no edge.
+  logic checks_armed = 1'b0;
+
+  always @(negedge reset_n) begin
+    checks_armed <= 1'b1;
+  end
+
   // The sequencer must keep the clock on from the start pulse until it has seen clean_done, and a word's read
   // must return before its first estimate.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       if (clean_start) begin
         assert (clean_enable && !active && clean_position[1:0] == 2'd0);
       end

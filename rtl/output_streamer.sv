@@ -117,9 +117,18 @@ module output_streamer
     end
   end
 
+  // Checks
+  // The checks start at the first fall of reset_n, which clears every flop on that reset whatever its clock. A clk
+  // edge with the reset low is not enough, because flops behind a stopped clock gate see no edge.
+  logic checks_armed = 1'b0;
+
+  always @(negedge reset_n) begin
+    checks_armed <= 1'b1;
+  end
+
   // The fetch of a word must come back before its first sample is sent, one cycle ahead at the full input rate.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       if (stream_ring_request) begin
         assert (stream_ring_grant);
       end

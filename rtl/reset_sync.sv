@@ -6,8 +6,12 @@ module reset_sync (
   output logic reset_n_out
 );
 
+  // The second stage starts high in simulation, so that a reset pin held low at power-up always makes the output
+  // fall within two clock edges. The simulator clears a flop with an asynchronous reset only on that fall or on its
+  // own clock edge, and from a low start the flops behind stopped clock gates would keep random values. Cells hold
+  // no start value, and their level-sensitive reset clears the flops from either value.
   logic first_stage;
-  logic second_stage;
+  logic second_stage = 1'b1;
 
   // Both edges are taken on the clock so that every reset event is a timed path.
   always_ff @(posedge clk) begin

@@ -110,8 +110,16 @@ module ring_arbiter (
   assign ring_read_data = pin_data[read_memory_returned];
 
   // Checks
+  // The checks start at the first fall of reset_n, which clears every flop on that reset whatever its clock. A clk
+  // edge with the reset low is not enough, because flops behind a stopped clock gate see no edge.
+  logic checks_armed = 1'b0;
+
+  always @(negedge reset_n) begin
+    checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       if (stream_ring_grant && subtract_ring_grant) begin
         assert (subtract_ring_write);
       end

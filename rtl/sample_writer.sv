@@ -137,9 +137,18 @@ module sample_writer
     end
   end
 
+  // Checks
+  // The checks start at the first fall of reset_n, which clears every flop on that reset whatever its clock. A clk
+  // edge with the reset low is not enough, because flops behind a stopped clock gate see no edge.
+  logic checks_armed = 1'b0;
+
+  always @(negedge reset_n) begin
+    checks_armed <= 1'b1;
+  end
+
   // The next sample overwrites the first lane at the end of the grant cycle, after the macro has taken the word.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       if (word_complete && write_ring_request) begin
         assert (write_ring_grant);
       end
