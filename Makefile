@@ -241,9 +241,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Coverage and mutants join CI once every bench run passes; until then they run here.
+# Mutants stay out of CI and run here.
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j 6 --out $(BUILD)/signoff/mutants
