@@ -67,8 +67,8 @@ First review
      - Each reset pin goes through a synchronizer in its own domain, so both edges of every internal reset are timed.
        The specification gives the outcome of each reset in each cycle of a register transfer.
      - ``resets`` (both resets at minimum length, alone and together, during passes and in each cycle of a
-       user-table transfer, then the user's other half, a neighbour's word and the users' state words read back).
-       It starts from a random state and fails at present, see weakness 2
+       user-table transfer, then the user's other half, a neighbour's word and the users' state words read back),
+       from a random state
    * - DR-7
      - Only the interpolator cleared the banks, so power-up contents, an abandoned slot or a reset in mid-pass left
        sums that the next slot subtracted again.
@@ -77,7 +77,7 @@ First review
        cleaned.
      - ``abandon`` (early and missing commits, each followed by normal slots) and ``resets`` (passes cut by
        resets), both from a random state of every flop and memory; model test
-       ``test_abandoned_slot_clears_states``. Both runs fail at present, see weakness 2
+       ``test_abandoned_slot_clears_states``
    * - DR-8
      - The tables did not fit the 690 um east column, and the free area lay in an east strip away from the combiner,
        which reached 63% density.
@@ -191,8 +191,7 @@ Second review
        After a reset or an abandoned slot a user stays invalid until its next frame start.
      - ``core_reset`` and ``resets`` (``USER_ENABLE0`` and ``USER_VALID0`` read 0 after a core reset);
        ``delays`` (a user with all-zero taps, its state words read back every slot); ``abandon`` and ``resets``
-       from a random state, which fail at present, see weakness 2; model test
-       ``test_new_user_waits_for_its_frame_start``
+       from a random state; model test ``test_new_user_waits_for_its_frame_start``
    * - 4
      - A 64-chip step bound fails whenever the largest-delay finger fades out, which moves the largest delay by up to
        252 chips in one slot.
@@ -240,14 +239,20 @@ Known weaknesses
        wrong taps, which only a user without an active finger uses for its timing.
      - Not covered. A test needs the commit in the launch cycle of a pass of a running slot
    * - 2
-     - The two runs that start from a random state, ``abandon`` and ``resets``, fail in the first two ``clk``
-       edges. The RTL's own checks are judged once a unit's reset reads high, and before the reset synchronizer
-       has asserted, the reset and the state behind it are random, so a check in the interpolator and subtractor
-       fires.
+     - The two runs that start from a random state, ``abandon`` and ``resets``, failed in the first two ``clk``
+       edges on a check of the interpolator and subtractor. In ``abandon`` both synchronizer flops started high, so
+       the reset read high before it had ever been asserted. In ``resets`` the second stage started low, which the
+       simulator does not take as a falling edge, so the flops behind stopped clock gates kept random values, and
+       the first stage released the reset after one edge, before the fall that cleared them.
      - Minor
-     - Open. Both runs pass with the checks switched off, so the block's outputs from the random start agree with
-       the model. The checks must wait until the synchronized reset has been asserted once.
-     - ``abandon`` and ``resets``, listed in ``signoff/pending``
+     - Fixed (commit ``54ccfc4``). Each unit's checks start at the first fall of its reset, which clears every flop
+       on that reset whatever its clock. The synchronizer's second stage starts high in simulation, so a reset held
+       at power-up always falls. Both are start values on flops that nothing reads, and the synthesized netlist is
+       unchanged. The netlist has no start value, so a gate-level run from a random start can still begin with the
+       reset low and no fall. No such run has been made.
+     - ``abandon`` and ``resets``. A broken copy for each changed check (the ring grants, the clean and bank-owner
+       enables, the pass and combine starts) fired that check after reset in ``abandon``, ``resets`` and
+       ``workload``
    * - 3
      - The mutation check's general draw catches 25 of 30 mutants, 83.3% against the bar of 85%
        (``runs/r03_mutants.rst``). The five survivors change nothing that the testbench sees at the ports: two
