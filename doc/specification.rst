@@ -17,6 +17,10 @@ users and has one interference bank per lane. We build it with ``LANES = 4``. Th
 at four lanes, close to the planned 31,000, and four lanes keep the floorplan's eight SRAMs. The counts at three, five
 and six lanes go to ``runs/`` as they are made. Figures below are for ``LANES = 4`` unless a formula is given.
 
+The RTL is frozen for the base revision at commit ``54ccfc4``, whose change only arms the RTL's own checks in
+simulation and leaves the synthesized netlist as it was. A later change to the RTL needs a reason from a report, a
+review or a failing test. Its commit names that reason, and ``doc/design_review.rst`` records it.
+
 Timing terms
 ============
 
