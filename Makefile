@@ -54,7 +54,7 @@ FLOW_ENV := FLOW_TOP='$(TOP)' FLOW_DIR='$(FLOW_DIR)' FLOW_NETLIST='$(SYNTH_DIR)/
   FLOW_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' FLOW_LIBS_FAST='$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)' \
   FLOW_RCX='$(EXTRACTION_RULES)' FLOW_TOOL_SETUP='$(LAYOUT_SETUP)'
 
-.PHONY: all synth counts floorplan gpl place cts grt route gds final layout equiv picture clean-flow FORCE
+.PHONY: all synth counts floorplan gpl place cts grt route eco gds final layout equiv picture clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -96,6 +96,14 @@ $(eval $(call stamp,grt,$(GRT_INPUTS),))
 ROUTE_INPUTS := $(FLOW_DIR)/5_1_global_route.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
   flow/detail_route.tcl flow/corner_report.tcl flow/clock_arrival.tcl flow/clock_report.tcl
 $(eval $(call stamp,route,$(ROUTE_INPUTS),))
+
+ECO_HOLD_INPUTS := $(FLOW_DIR)/5_3_fill.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+  flow/eco_hold.tcl flow/eco_cells.tcl
+$(eval $(call stamp,eco_hold,$(ECO_HOLD_INPUTS),))
+
+ECO_INPUTS := $(FLOW_DIR)/6_1_hold.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl flow/eco.tcl \
+  flow/eco_cells.tcl flow/corner_report.tcl flow/clock_arrival.tcl flow/clock_report.tcl
+$(eval $(call stamp,eco,$(ECO_INPUTS),))
 
 GDS_INPUTS := $(FLOW_DIR)/6_final.def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) \
   flow/gds.py
@@ -163,11 +171,21 @@ grt: $(FLOW_DIR)/5_1_global_route.odb
 $(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/grt.sha
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/logs/5_1_global_route.log)
 
-# Detailed routing, fill, and the final database, DEF and netlist
-route: $(FLOW_DIR)/6_final.odb
+# Detailed routing and fill
+route: $(FLOW_DIR)/5_3_fill.odb
 
-$(FLOW_DIR)/6_final.odb: $(STAMPS)/route.sha
+$(FLOW_DIR)/5_3_fill.odb: $(STAMPS)/route.sha
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/logs/5_2_detail_route.log)
+
+# ECO on the routed database: hold at the fast corner alone, then setup and slew repair, the changed
+# nets routed again, fill, and the final database, DEF and netlist
+eco: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_1_hold.odb: $(STAMPS)/eco_hold.sha
+	$(call layout,flow/eco_hold.tcl,$(FLOW_DIR)/logs/6_1_eco_hold.log)
+
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/eco.sha
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/logs/6_2_eco.log)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 

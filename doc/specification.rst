@@ -885,18 +885,20 @@ north. Macros stand 10 um in from the core edge and 20 um apart, and every pin e
 The west column holds banks 2 and 3 on the south edge and the two ring SRAMs on the north edge, with the ring band
 between them. The east column stands against the east edge and is 785 um wide, the width of the user table. Bank 0
 is on the south edge and bank 1 on the north edge. The user table faces bank 0 across a 100 um channel, and the tap
-table stands back to back with it, 20 um above, and faces bank 1. The arrangement as built, in core coordinates:
+table stands back to back with it, 20 um above, and faces bank 1. Each position is measured from the core's lower left
+corner, which lands on the row grid at (10.08, 11.34) um in the die, and is cut down to the 0.48 um site and the
+manufacturing grid, so that no macro can stand past the core edge. The arrangement as built, in core coordinates:
 
 ================ ============== ======================= ======================= ===========
 Region           Macro          x (um)                  y (um)                  Pins face
 ================ ============== ======================= ======================= ===========
-West, north edge Ring SRAM 0    10.08 to 794.56         667.40 to 1,294.10      down (R0)
-West, north edge Ring SRAM 1    814.56 to 1,599.04      667.40 to 1,294.10      down (R0)
-West, south edge Bank 2         10.08 to 695.57         10.00 to 395.37         up (MX)
-West, south edge Bank 3         715.68 to 1,401.17      10.00 to 395.37         up (MX)
+West, north edge Ring SRAM 0    9.60 to 794.08          667.40 to 1,294.10      down (R0)
+West, north edge Ring SRAM 1    814.08 to 1,598.56      667.40 to 1,294.10      down (R0)
+West, south edge Bank 2         9.60 to 695.09          10.00 to 395.37         up (MX)
+West, south edge Bank 3         715.20 to 1,400.69      10.00 to 395.37         up (MX)
 East, north edge Bank 1         1,912.80 to 2,598.29    908.73 to 1,294.10      down (R0)
-East             Tap table      1,895.52 to 2,598.35    634.15 to 771.12        up (MX)
-East             User table     1,813.92 to 2,598.40    495.37 to 614.15        down (R0)
+East             Tap table      1,895.04 to 2,597.87    634.15 to 771.12        up (MX)
+East             User table     1,813.44 to 2,597.92    495.37 to 614.15        down (R0)
 East, south edge Bank 0         1,912.80 to 2,598.29    10.00 to 395.37         up (MX)
 ================ ============== ======================= ======================= ===========
 
@@ -936,7 +938,7 @@ Edge   Ports                                                                Span
 ====== ==================================================================== ===================================
 West   ``rx_*``                                                             y 410.4 to 652.4 (ring band)
 East   ``cln_*``                                                            y 786.1 to 893.7 (below bank 1)
-North  ``tap_*``, ``dec_*``                                                 x 1,614.0 to 1,897.8 (centre)
-South  ``s_axi_*``, ``irq``, ``clk``, ``rst_n``, ``axi_aclk``,              x 1,416.0 to 1,897.8 (centre)
+North  ``tap_*``, ``dec_*``                                                 x 1,613.6 to 1,897.8 (centre)
+South  ``s_axi_*``, ``irq``, ``clk``, ``rst_n``, ``axi_aclk``,              x 1,415.7 to 1,897.8 (centre)
        ``axi_aresetn``, ``test_mode``, ``scan_*``
 ====== ==================================================================== ===================================

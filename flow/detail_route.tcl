@@ -1,4 +1,4 @@
-# Detailed routing, fill cells and the final database, DEF and netlist
+# Detailed routing and fill cells, with the router's check and the extracted timing of the route
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corner_report.tcl
@@ -29,8 +29,7 @@ puts $record "antenna_violations $antenna_violations"
 close $record
 
 # The database and DEF are written before extraction, which drops the router's patches.
-save_stage 6_final
-write_verilog $flow_dir/6_final.v
+save_stage 5_3_fill
 
 # Extracted timing and the clock trees on routed wires
 extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing

@@ -56,6 +56,10 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site -core_space $core_margin \
   -rows [expr {round($core_height / $row_height)}] -sites [expr {round($core_width / $site_width)}]
 
+# The core's corner lands on the row grid, which can leave it off the margin.
+set core_x0 [um [[$block getCoreArea] xMin]]
+set core_y0 [um [[$block getCoreArea] yMin]]
+
 # Tracks
 # The cells' pins sit on a 0.48 by 0.42 grid on Metal1 to Metal5, which the technology pitches miss.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -165,8 +169,8 @@ dict for {name width} $channels {
 
 foreach place $places {
   lassign $place inst x y orientation
-  set x [expr {$core_margin + round($x / $site_width) * $site_width}]
-  set y [expr {$core_margin + round($y / $grid) * $grid}]
+  set x [expr {$core_x0 + floor($x / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_y0 + floor($y / $grid + 1e-6) * $grid}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
@@ -187,8 +191,8 @@ foreach place $places {
 # Pins by edge
 # West: samples into the ring band. East: cleaned samples at the channel below bank 1.
 # North: taps and decided bits above the centre channel. South: bus, clocks, resets and test below it.
-proc die_x {x} { return [expr {$::core_margin + $x}] }
-proc die_y {y} { return [expr {$::core_margin + $y}] }
+proc die_x {x} { return [expr {$::core_x0 + $x}] }
+proc die_y {y} { return [expr {$::core_y0 + $y}] }
 set edge_sets [list \
   left [list [die_y [expr {$south_top + $pin_edge_margin}]] [die_y [expr {$north_bottom - $pin_edge_margin}]]] \
     {rx_*} \

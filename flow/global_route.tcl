@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 corner_report $report_dir/timing_grt_first.txt "First global route, estimated wires"
 
 # Repair on routed wires
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -76,12 +76,25 @@ set axi_delay_stages_max 40
 # Repair after the tree
 set hold_margin 0.08
 
+# Repair on global routes
+# Detailed routes run longer than the global ones where they detour, and sign-off's extraction reads
+# more capacitance than the flow's, so slew and capacitance are repaired with room to spare.
+set route_slew_margin 30
+set route_cap_margin 30
+
 # Global routing
 # Capacity kept back by layer. Metal2 carries the pin access, but the centre channels need every
 # upright track (Metal2 and Metal4) to carry the traffic between the tiers, so little is held back.
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
+
+# ECO on the routed database
+# Hold is repaired again at the fast corner alone, ports included, and setup on the extracted routes.
+set eco_hold_margin 0.05
+set eco_setup_margin 0.1
+set eco_slew_margin 15
+set eco_cap_margin 15
 
 # Detailed routing and fill
 # Fill cells only: the decap cells break the kit's rule M1.b.

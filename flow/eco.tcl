@@ -1,0 +1,64 @@
+# ECO on the routed database, second part: setup and electrical repair, then the changed nets routed
+# again, fill, and the final database, DEF and netlist
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/corner_report.tcl
+source [file dirname [info script]]/eco_cells.tcl
+set clock_tree_built 1
+load_stage 6_1_hold {slow fast}
+tool_setup
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Repair on the extracted routes
+# The nets of the first part's hold cells have no wires yet, so the extraction keeps its result despite
+# those opens, and they count without wire load. The timer takes the result by SPEF.
+extract_parasitics -ext_model_file $::env(FLOW_RCX) -allow_connection_faults
+write_spef $flow_dir/6_2_eco_in.spef
+read_spef -corner slow $flow_dir/6_2_eco_in.spef
+read_spef -corner fast $flow_dir/6_2_eco_in.spef
+set before [cell_masters]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+place_changed_cells $before
+
+# Routing of the changed nets
+# Global routing gives every net a guide, and the router keeps the sound wires already drawn.
+global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Router markers, open wiring and antennas on the filled layout
+detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt -verbose 0
+set handle [open $report_dir/route_drc_final.rpt]
+set router_violations [regexp -all {violation type:} [read $handle]]
+close $handle
+set wiring_faults [check_wiring]
+set antenna_violations [check_antennas -report_file $report_dir/antennas.txt]
+set record [open $report_dir/final.txt w]
+puts $record "router_violations $router_violations"
+puts $record "wiring_faults $wiring_faults"
+puts $record "antenna_violations $antenna_violations"
+close $record
+
+save_stage 6_final
+write_verilog $flow_dir/6_final.v
+
+# Extracted timing and the clock trees on the final wires
+extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+corner_report $report_dir/timing_final.txt "Final, extracted wires"
+report_checks -path_delay max -scenes slow -group_path_count $report_paths -sort_by_slack -digits 3 \
+  > $report_dir/timing_final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count $report_paths -sort_by_slack -digits 3 \
+  > $report_dir/timing_final_hold.txt
+source [file dirname [info script]]/clock_arrival.tcl
+set clock_report $report_dir/clock_tree_final.txt
+source [file dirname [info script]]/clock_report.tcl
