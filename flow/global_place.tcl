@@ -14,7 +14,12 @@ global_placement {*}$place_options -density $place_density
 save_stage 2_1_global_place
 source [file dirname [info script]]/density.tcl
 
+# Chains by legal places
+# The chains are ordered on the places that the flops keep through the later stages, not on the
+# global placement's, which can stand over a table and then split between the channels on each side.
+detailed_placement
 source [file dirname [info script]]/scan_stitch.tcl
+detailed_placement
 save_stage 2_2_scan_stitch
 write_verilog $flow_dir/2_2_scan_stitch.v
 

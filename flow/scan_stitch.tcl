@@ -142,8 +142,9 @@ foreach port $ports {
       set along [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $row $along $inst]
     }
+    # Rows first, then along the row: lsort is stable, so the inner sort gives the minor key.
     set order {}
-    foreach unit [lsort -index 1 -integer [lsort -index 0 -integer $keyed]] {
+    foreach unit [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
       set inst [lindex $unit 2]
       lappend order $inst
       if {[dict exists $second_after [$inst getName]]} {
@@ -208,3 +209,36 @@ while {[llength $dangling] > 0} {
   }
   odb::dbNet_destroy $net
 }
+
+# Scan port buffers
+# The scan ports had no loads when the other ports got their buffers, so each gets one here: the scan
+# input drives only its buffer, and the scan output is driven only by one.
+set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+set core_box [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp "^($scan_in_port|$scan_out_port)\\\[(\\d+)\\\]$" $name -> port index]} { continue }
+  set net [$bterm getNet]
+  set label "${port}_${index}"
+  set buffer [odb::dbInst_create $block $buffer_master "${label}_buffer"]
+  set buffered [odb::dbNet_create $block "${label}_buffered"]
+  if {$port eq $scan_in_port} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
