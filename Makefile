@@ -112,7 +112,7 @@ $(eval $(call stamp,gds,$(GDS_INPUTS),))
 PICTURE_INPUTS := $(FLOW_DIR)/3_detail_place.def flow/picture.tcl
 $(eval $(call stamp,picture,$(PICTURE_INPUTS),))
 
-ROUTE_PICTURE_INPUTS := $(FLOW_DIR)/6_final.def flow/route_picture.tcl
+ROUTE_PICTURE_INPUTS := $(FLOW_DIR)/6_final.gds flow/route_picture.py
 $(eval $(call stamp,route_picture,$(ROUTE_PICTURE_INPUTS),))
 
 # Synthesis
@@ -200,7 +200,8 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
 final: $(REPORTS)/route.png
 
 $(REPORTS)/route.png: $(STAMPS)/route_picture.sha
-	$(call picture,flow/route_picture.tcl,$(FLOW_DIR)/logs/route_picture.log)
+	$(PINNED) $(GDS_TOOL) -b -r flow/route_picture.py -rd gds_file=$(FLOW_DIR)/6_final.gds -rd png_file=$@ \
+	  > $(FLOW_DIR)/logs/route_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/route_picture.log; exit 1; }
 
 layout: gds final
 
@@ -268,7 +269,7 @@ mutants:
 
 # The README's picture: the routed layout, scaled down and reduced to 48 colours
 readme-picture: $(REPORTS)/route.png
-	convert $(REPORTS)/route.png -resize 720x -colors 48 +dither doc/images/layout.png
+	convert $(REPORTS)/route.png -resize 900x -colors 64 +dither doc/images/layout.png
 
 # Whole sign-off: the layout to GDS, the sign-off command, then the project's own checks. A failing step
 # stops here only after the command has written its report.

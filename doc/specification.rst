@@ -925,7 +925,11 @@ halo free of cells.
 
 The plan's first arrangement had the ring SRAMs on the south edge, banks 2 and 3 on the north edge, and the tap table
 below the user table. Its first routed run overflowed global routing at the channel mouths, and the arrangement above
-cut the share of the die over capacity from 14% to 9%. That is still not closed, so routing remains open.
+cut the share of the die over capacity from 14% to 9%. Most of that overflow came from the scan chains, which ran up
+and down their strips from flop to flop until the stitch order was corrected. With chains stitched row by row, global
+routing overflows by 4 tracks and the router closes without violations (``runs/r09_scan_order.rst``). Moving bank 1
+beside the ring SRAMs, fencing the combiner and capping the channels' cell density were tried and made routing worse
+(``runs/r08_floorplan_trials.rst``).
 
 Pins
 ----
