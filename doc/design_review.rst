@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work started, and r
 specification's first version stood. Each row gives the case that failed, how serious it was, what changed in the
 design (or why nothing did), and the run or check that covers it. Testbench runs carry their names from the
 testbench's run table in ``tests/README.rst``, and tests of the Python reference model are called model tests. A run
-that fails at present is named with its weakness. The last table lists the known weaknesses that are still open, in
-the RTL, in its verification and in the layout.
+that fails at present is named with its weakness. The last table lists the known weaknesses found after the reviews,
+in the RTL, in its verification and in the layout, with those since fixed marked so.
 
 First review
 ============
@@ -262,7 +262,8 @@ Known weaknesses
      - Minor
      - Open. No check of the present runs tells these mutants from the design, and the two enable mutants change
        power alone. The control draw passes its own bar.
-     - The mutation check, listed in ``signoff/pending``
+     - The mutation check, which passes at 26 of 30 in the whole sign-off run (``runs/r10_signoff.rst``), a
+       single mutant above the bar
    * - 4
      - A commit in exactly the cycle that completes a slot set the abandon flag while the slot finished. The
        sequencer then went idle, the committed slot was never processed, and the next commit abandoned it.
@@ -277,13 +278,10 @@ Known weaknesses
      - None needed in the design, since the first window 1 pass starts at least three cycles later.
      - Not covered. ``decided`` writes the crossing record about 11,300 cycles after the slot end
    * - 6
-     - The routed base does not close. The router leaves about 10,900 violation markers, and about 9% of the die is
-       over global-route capacity, because the macros take 65.5% of the core and the centre channels are short of
-       vertical tracks for the traffic between the tiers (65% of the congested global-route cells lack vertical
-       tracks).
+     - The routed base did not close. The router left about 10,900 violation markers, and about 9% of the die was
+       over global-route capacity, with the centre channels short of vertical tracks.
      - Serious
-     - Open. Turning the west column over and swapping the tables cut the share over capacity from 14% to 9%, and
-       global routing already keeps back only 10% of Metal4 and Metal5. The outline is fixed by the 50% utilization
-       target, so the channels and the placement are what is left to change.
-     - The routing stage (``make route``), whose reports give the overflow and the router's violations. It is not
-       listed in ``signoff/pending`` yet
+     - Fixed. Most of the vertical traffic came from the scan chains, whose stitch order ran each chain up and down
+       its strip from flop to flop. With chains stitched row by row (commit ``fc060d4``), global routing overflows
+       by 4 tracks and the router closes without violations (``runs/r09_scan_order.rst``).
+     - The whole sign-off of the routed base (``runs/r10_signoff.rst``): routing, antenna, DRC and LVS pass

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r09: routing closes, the ECO stage, and the scan order
-=====================================================
+======================================================
 
 This record follows the routed base from the first closed route to the layout that the whole sign-off read (r10).
 Partial sign-off runs (``--only``) gave the figures, each on a copy of the build made at the time.
