@@ -285,3 +285,12 @@ Known weaknesses
        its strip from flop to flop. With chains stitched row by row (commit ``fc060d4``), global routing overflows
        by 4 tracks and the router closes without violations (``runs/r09_scan_order.rst``).
      - The whole sign-off of the routed base (``runs/r10_signoff.rst``): routing, antenna, DRC and LVS pass
+   * - 7
+     - The subtractor's ring write data reads ``word_buffer[write_buffer]``, a three-entry array with a two-bit
+       index. From reset the index counts 0, 1, 2 and wraps, but a state loaded by scan or upset into 3 reads an
+       unknown in the RTL. The equivalence check therefore treats every unknown of the RTL as a don't-care, so a
+       netlist that differs from the RTL only on such a value passes it.
+     - Minor
+     - Open. The RTL is frozen, and the value is unreachable from reset in normal operation. Bounding the index
+       (or a fourth entry) would remove the unknown.
+     - Not covered. No check asserts that the index stays below 3

@@ -51,5 +51,9 @@ the core's real corner and floored to the site and grid, which also lets a macro
 without leaving it. Its result is within the spread of the committed floorplan (V2), and it is what the layout now
 builds.
 
-A detailed route of V2 ran beside these, to see whether the router converges from about 10,000 tracks of overflow:
-see the run table for its count.
+A detailed route of V2 ran beside these, to see whether the router converges from about 10,000 tracks of overflow.
+It was stopped at 3,700 violations once B2 had routed clean.
+
+Every trial here carried the scan-order fault that r09 found later: each chain ran up and down its strip from flop
+to flop, and those nets took most of the upright tracks. The comparisons between trials hold, since all carried the
+same chains, but the overflow figures are far above what the floorplan alone causes.
