@@ -1,4 +1,4 @@
-# ECO helpers: find the cells that a repair added or resized, place only those, and clear their wiring
+# ECO cells: find the cells that a repair added or resized, place only those, and clear their wiring
 
 proc cell_masters {} {
   set masters [dict create]
