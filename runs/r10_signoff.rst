@@ -42,6 +42,11 @@ The project's own checks then passed on the same build: the floorplan check (8 o
 (8 of 8), and the scan shift bench through all eight chains (879 shifts at 40 ns) with its broken-chain case failing
 as it must. The figures were recorded in ``runs/signoff.csv``.
 
+``make signoff`` on a clean clone of commit ``fc59198`` rebuilt the layout from synthesis to GDS with a DEF
+byte for byte the same as this run's (same SHA-256), and gave SIGNOFF PASS again in 53 minutes, followed by the same
+passes of the floorplan check, the four-state run and the scan shift bench. The lock check was not applicable in
+that clone, which had no lock to compare with.
+
 Two things were read but not judged further. The mutation check passes by a single mutant (26 caught against a bar
 of 25.5), and an earlier run's draw of the same mutants depended on whether one power-only clock-gate mutant was
 proved within its time (``runs/r03_mutants.rst``). The SRAMs are black boxes to DRC and LVS, and the kit's SRAM
