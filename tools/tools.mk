@@ -114,6 +114,9 @@ scan_shift = mkdir -p $(3) && { printf '%s\n' $(filter %_pkg.sv,$(RTL_FILES)) $(
 # Layout tool settings that the stages from the clock tree on take (flow/settings.tcl, tool_setup)
 LAYOUT_SETUP := tools/layout_setup.tcl
 
+# Layout tool options that OpenROAD's commands lack, as procedures that every layout stage sources
+LAYOUT_PROCS := tools/layout_procs.tcl
+
 # GDS merge, which the layout tool leaves to KLayout
 # $(1) script, $(2) log file, $(3) DEF, $(4) GDS, $(5) LEF files, $(6) cell layouts
 GDS_TOOL := klayout
