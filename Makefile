@@ -73,7 +73,7 @@ include tools/tools.mk
 FLOW_ENV := FLOW_TOP='$(TOP)' FLOW_DIR='$(FLOW_DIR)' FLOW_NETLIST='$(SYNTH_DIR)/$(TOP).v' \
   FLOW_SDC='$(FUNC_SDC)' FLOW_RC='$(WIRE_RC)' FLOW_LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)' \
   FLOW_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' FLOW_LIBS_FAST='$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)' \
-  FLOW_RCX='$(EXTRACTION_RULES)' FLOW_TOOL_SETUP='$(LAYOUT_SETUP)' \
+  FLOW_RCX='$(EXTRACTION_RULES)' FLOW_TOOL_SETUP='$(LAYOUT_SETUP)' FLOW_TOOL_PROCS='$(LAYOUT_PROCS)' \
   FLOW_BASE_DB='$(BASE_FINAL_DB)' FLOW_BASE_FLOORPLAN='$(FLOW_DIR)/base_floorplan.def'
 
 .PHONY: all synth counts floorplan gpl place cts grt route eco gds final layout equiv picture clean-flow FORCE
@@ -116,9 +116,9 @@ $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(TOP) $(LANES) $(RTL_FILES)))
 # A later revision takes the outline, rows, tracks, pins, macros and keep-outs from the base's final database.
 ifdef BASE_FINAL_DB
 FLOORPLAN_SCRIPT := flow/floorplan_from_base.tcl
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/base_floorplan.def $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/base_floorplan.def $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) \
   $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/grid.tcl
-$(eval $(call stamp,base_floorplan,$(BASE_FINAL_DB) $(KIT_VIEWS) flow/settings.tcl flow/base_floorplan.tcl,))
+$(eval $(call stamp,base_floorplan,$(BASE_FINAL_DB) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/base_floorplan.tcl,))
 
 $(BASE_FINAL_DB): FORCE
 	$(MAKE) --no-print-directory REVISION=base eco
@@ -127,36 +127,36 @@ $(FLOW_DIR)/base_floorplan.def: $(STAMPS)/base_floorplan.sha
 	$(call layout,flow/base_floorplan.tcl,$(FLOW_DIR)/logs/1_0_base_floorplan.log)
 else
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(FLOORPLAN_SCRIPT) \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) $(FLOORPLAN_SCRIPT) \
   flow/scan_swap.tcl flow/grid.tcl
 endif
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),))
 
-GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/global_place.tcl flow/scan_stitch.tcl \
   flow/checks.tcl flow/density.tcl
 $(eval $(call stamp,gpl,$(GPL_INPUTS),))
 
-PLACE_INPUTS := $(FLOW_DIR)/2_2_scan_stitch.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl flow/detail_place.tcl \
+PLACE_INPUTS := $(FLOW_DIR)/2_2_scan_stitch.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/detail_place.tcl \
   flow/timing_report.tcl
 $(eval $(call stamp,place,$(PLACE_INPUTS),))
 
-CTS_INPUTS := $(FLOW_DIR)/3_detail_place.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+CTS_INPUTS := $(FLOW_DIR)/3_detail_place.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) \
   flow/clock_tree.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/corner_report.tcl
 $(eval $(call stamp,cts,$(CTS_INPUTS),))
 
-GRT_INPUTS := $(FLOW_DIR)/4_2_cts_repair.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+GRT_INPUTS := $(FLOW_DIR)/4_2_cts_repair.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) \
   flow/global_route.tcl flow/corner_report.tcl
 $(eval $(call stamp,grt,$(GRT_INPUTS),))
 
-ROUTE_INPUTS := $(FLOW_DIR)/5_1_global_route.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+ROUTE_INPUTS := $(FLOW_DIR)/5_1_global_route.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) \
   flow/detail_route.tcl flow/corner_report.tcl flow/clock_arrival.tcl flow/clock_report.tcl
 $(eval $(call stamp,route,$(ROUTE_INPUTS),))
 
-ECO_HOLD_INPUTS := $(FLOW_DIR)/5_3_fill.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl \
+ECO_HOLD_INPUTS := $(FLOW_DIR)/5_3_fill.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) \
   flow/eco_hold.tcl flow/eco_cells.tcl
 $(eval $(call stamp,eco_hold,$(ECO_HOLD_INPUTS),))
 
-ECO_INPUTS := $(FLOW_DIR)/6_1_hold.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl flow/eco.tcl \
+ECO_INPUTS := $(FLOW_DIR)/6_1_hold.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) flow/eco.tcl \
   flow/eco_cells.tcl flow/corner_report.tcl flow/clock_arrival.tcl flow/clock_report.tcl
 $(eval $(call stamp,eco,$(ECO_INPUTS),))
 
@@ -458,7 +458,7 @@ views-revision: $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/check/compare_$(corner).txt)
 	@ls -l $(VIEW_DIR) | grep -v '^total'
 
-$(eval $(call stamp,views,$(FLOW_DIR)/6_final.odb $(KIT_VIEWS) flow/settings.tcl flow/views_abstract.tcl,))
+$(eval $(call stamp,views,$(FLOW_DIR)/6_final.odb $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/views_abstract.tcl,))
 
 $(VIEW_DIR)/work/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) &: \
   $(STAMPS)/views.sha

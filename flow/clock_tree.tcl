@@ -26,9 +26,8 @@ foreach inst [$block getInsts] {
 # Clusters of 8 flops at most keep every leaf within the fanout limit; the builder balances the branches
 # behind the clock gates against the free ones.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+clock_tree_bounded $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 estimate_parasitics -placement
 
 proc pin_location {iterm} {

@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Slew, capacitance and fanout
-# The scan enable and test mode nets are held constant in functional mode, and only -case_ports
-# buffers them: each reaches every scan flop or clock gate.
+# The scan enable and test mode nets are held constant in functional mode, and only a repair that
+# includes ports under case analysis buffers them: each reaches every scan flop or clock gate.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_case_ports
 
 detailed_placement
 

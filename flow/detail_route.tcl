@@ -7,7 +7,7 @@ load_stage 5_1_global_route {slow fast}
 tool_setup
 set_propagated_clock [all_clocks]
 
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+route_in_time $route_time_limit -output_drc $report_dir/route_drc.rpt -verbose 1
 save_stage 5_2_route
 
 # Fill
@@ -16,7 +16,7 @@ global_connect
 check_placement -verbose
 
 # Router markers, open wiring and antennas on the filled layout
-detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt -verbose 0
+route_check -output_drc $report_dir/route_drc_final.rpt -verbose 0
 set handle [open $report_dir/route_drc_final.rpt]
 set router_violations [regexp -all {violation type:} [read $handle]]
 close $handle
@@ -32,7 +32,7 @@ close $record
 save_stage 5_3_fill
 
 # Extracted timing and the clock trees on routed wires
-extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+extract_for_timer $::env(FLOW_RCX)
 corner_report $report_dir/timing_route.txt "Routed, extracted wires"
 report_checks -path_delay max -scenes slow -group_path_count $report_paths -sort_by_slack -digits 3 \
   > $report_dir/timing_route_setup.txt

@@ -16,7 +16,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Repair on the extracted routes
 # The nets of the first part's hold cells have no wires yet, so the extraction keeps its result despite
 # those opens, and they count without wire load. The timer takes the result by SPEF.
-extract_parasitics -ext_model_file $::env(FLOW_RCX) -allow_connection_faults
+extract_with_open_nets $::env(FLOW_RCX)
 write_spef $flow_dir/6_2_eco_in.spef
 read_spef -corner slow $flow_dir/6_2_eco_in.spef
 read_spef -corner fast $flow_dir/6_2_eco_in.spef
@@ -29,7 +29,7 @@ place_changed_cells $before
 # Routing of the changed nets
 # Global routing gives every net a guide, and the router keeps the sound wires already drawn.
 global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_time_limit $route_time_limit -verbose 1
+route_in_time $route_time_limit -output_drc $report_dir/route_drc_eco.rpt -verbose 1
 
 # Fill
 filler_placement $fill_cells
@@ -37,7 +37,7 @@ global_connect
 check_placement -verbose
 
 # Router markers, open wiring and antennas on the filled layout
-detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt -verbose 0
+route_check -output_drc $report_dir/route_drc_final.rpt -verbose 0
 set handle [open $report_dir/route_drc_final.rpt]
 set router_violations [regexp -all {violation type:} [read $handle]]
 close $handle
@@ -53,7 +53,7 @@ save_stage 6_final
 write_verilog $flow_dir/6_final.v
 
 # Extracted timing and the clock trees on the final wires
-extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+extract_for_timer $::env(FLOW_RCX)
 corner_report $report_dir/timing_final.txt "Final, extracted wires"
 report_checks -path_delay max -scenes slow -group_path_count $report_paths -sort_by_slack -digits 3 \
   > $report_dir/timing_final_setup.txt

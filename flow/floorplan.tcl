@@ -51,7 +51,7 @@ set sites [expr {round($core_width / $site_width)}]
 if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
   error "floorplan: the core $core_width x $core_height um is not a whole number of sites and rows"
 }
-initialize_floorplan -site $site -core_space $core_margin -rows $rows -sites $sites
+core_by_rows $site $core_margin $rows $sites
 
 # The core's corner lands on the row grid, which can leave it off the margin.
 set core_x0 [um [[$block getCoreArea] xMin]]

@@ -6,6 +6,9 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
+# Layout tool options that OpenROAD lacks, as procedures (tools/)
+source $::env(FLOW_TOOL_PROCS)
+
 # Floorplan
 # The outline is fixed for both revisions. It was sized once, at the base's RTL freeze, so that the base's
 # scan-inserted netlist filled 50% of the area that the macros leave free; the floorplan now only reports it.
