@@ -1873,6 +1873,52 @@ def case_edch_delays():
     return run
 
 
+def case_edch_far_delays():
+    """Passes that start in the first half of the third slot and clean positions of the next slot."""
+    run, ready = start_run("edch_far_delays", "Delays near the 12-bit limit that start passes before the middle of "
+                           "the third slot, whose DPCCH bits all differ from the next slot's.", 38, revision="edch")
+    rng = run.rng
+
+    # A window's first position lies 252 chips into a user slot at frame offset 9 in window 0 and at offset 4 in
+    # window 1. A largest delay of 3,800 or 3,900 half-chips then starts the pass at chip 912 or 862 of the slot
+    # before, ahead of symbol 4, so the pass regenerates half-symbols 8 and 9 of that slot.
+    users = {0: edch_user(rng, 9), 1: edch_user(rng, 4)}
+    delays = {0: [3300, 3480, 3640, 3800], 1: [3400, None, 3700, 3900]}
+    traffic = EdchTraffic(run, users, slots=6, period=period_for(len(users)))
+    for slot in range(traffic.slots):
+        traffic.taps[slot] = {number: fingers_at(rng, delays[number], 150) for number in users}
+    traffic.enables = {0: set(users)}
+
+    # Every DPCCH bit of the third slot (user slot 2) is the inverse of the next slot's
+    traffic.decided = random_decided(rng, users)
+    for number in users:
+        third = traffic.decided[(number, 2)]
+        traffic.decided[(number, 3)] = {"tfci": 3 - third["tfci"], "fbi": 1 - third["fbi"], "tpc": 3 - third["tpc"]}
+    for slot_format in range(4):
+        traffic.model.set_pilot(3, slot_format, ~traffic.model.pilot[2][slot_format])
+    traffic.survey(ready + 64)
+    traffic.decisions = [(number, traffic.covering(number, 2)[0]) + random_word(rng) for number in users]
+    traffic.table_checks = {slot: (0, 1) for slot in range(traffic.slots)}
+    traffic.record_checks = {slot: tuple(users) for slot in range(2, traffic.slots)}
+    result = traffic.build(ready)
+
+    # Each user has a pass with the E-DPCCH that starts in the third slot, before symbol 4, and cleans positions of
+    # the next slot, whose DPCCH bit 4 differs
+    model = traffic.model
+    first_chip = 2 * chips.SLOT_CHIPS
+    symbol_chip = first_chip + 4 * chips.SYMBOL_CHIPS
+    for number, user in users.items():
+        assert traffic.regenerated(number) == traffic.covering(number, 2), f"edch_far_delays: user {number}"
+        early = [record for record in traffic.pass_records(number, edch=True)
+                 if first_chip <= record.chip_start <= symbol_chip and record.chip_end >= symbol_chip + 255
+                 and window_slot(result, record, user.frame_offset) == 3]
+        assert early, f"edch_far_delays: user {number} has no pass from before symbol 4 of its third slot"
+        bits = [chips.slot_bits(user.slot_format, model.pilot[user_slot][user.slot_format],
+                                traffic.decided[(number, user_slot)]) for user_slot in (2, 3)]
+        assert bits[0][4] != bits[1][4], f"edch_far_delays: user {number} has the same DPCCH bit 4"
+    return run
+
+
 
 CASES = {
     "workload": case_workload,
@@ -1895,6 +1941,7 @@ CASES = {
     "edch_gain": case_edch_gain,
     "edch_worst": case_edch_worst,
     "edch_delays": case_edch_delays,
+    "edch_far_delays": case_edch_far_delays,
 }
 
 

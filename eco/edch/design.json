@@ -69,7 +69,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=collisions",
       "+test=slot_edges",
-      "+test=edch_decided+edch_core_reset+edch_tti2+edch_tti10+edch_delays",
+      "+test=edch_decided+edch_core_reset+edch_tti2+edch_tti10+edch_delays+edch_far_delays",
       "+test=edch_enable+edch_timing+edch_gain+edch_worst"
     ]
   },
