@@ -339,8 +339,8 @@ signoff:
 	  $(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
 	  $(MAKE) --no-print-directory REVISION=edch signoff-revision || status=1; exit $$status
 
-OWN_CHECKS := check-floorplan fourstate scanshift scanshift-fails power-sources \
-  $(if $(BASE_FINAL_DB),compare-frozen compare-frozen-fails)
+OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-scan-fails fourstate scanshift scanshift-fails \
+  power-sources $(if $(BASE_FINAL_DB),compare-frozen compare-frozen-fails)
 
 .PHONY: signoff-revision power-sources compare-frozen compare-frozen-fails
 signoff-revision: layout
@@ -399,6 +399,31 @@ check-floorplan-fails:
 	@grep -q 'rx_valid is on the east edge, not the west' $(CHECK_DIR)/rx_pin_on_east_edge.log \
 	  || { cat $(CHECK_DIR)/rx_pin_on_east_edge.log; echo "the floorplan check failed for another reason"; exit 1; }
 	@echo "the floorplan check rejected the misplaced pin, as it must"
+
+# The final DEF of each revision at sign-off. Utilization is left out because it holds the placed netlist, and
+# every chain must follow the stitching table through the buffers and inverter pairs that repair added.
+.PHONY: check-floorplan-final check-floorplan-scan-fails
+check-floorplan-final: $(FLOW_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --routed --revision $(REVISION) --settings flow/settings.tcl \
+	  --chains $(REPORTS)/scan_chains.tsv $(FLOW_DIR)/6_final.def
+
+# Two copies of the final DEF with one chain broken, which the scan rule must reject with the chain and its
+# flops named. In the first a flop's scan input moves onto the net of the flop before it, so the chain forks
+# there, and in the second a buffer that drives a scan input becomes an inverter.
+FLOORPLAN_BROKEN_CHAIN := 5
+
+check-floorplan-scan-fails: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(CHECK_DIR)
+	@for mode in skip invert; do \
+	  python3 scripts/break_def_chain.py --chain $(FLOORPLAN_BROKEN_CHAIN) --mode $$mode $(FLOW_DIR)/6_final.def \
+	    $(REPORTS)/scan_chains.tsv $(CHECK_DIR)/scan_$$mode.def > $(CHECK_DIR)/scan_$$mode.expected || exit 1; \
+	  if python3 scripts/check_floorplan.py --routed --only scan --pending /dev/null $(CHECK_DIR)/scan_$$mode.def \
+	    > $(CHECK_DIR)/scan_$$mode.log 2>&1; then \
+	    echo "the floorplan check passed a DEF with chain $(FLOORPLAN_BROKEN_CHAIN) broken ($$mode)"; exit 1; fi; \
+	  grep -q -F -f $(CHECK_DIR)/scan_$$mode.expected $(CHECK_DIR)/scan_$$mode.log \
+	    || { cat $(CHECK_DIR)/scan_$$mode.log; echo "the floorplan check failed for another reason ($$mode)"; exit 1; }; \
+	  echo "the floorplan check rejected chain $(FLOORPLAN_BROKEN_CHAIN) ($$mode), as it must"; \
+	done
 
 # Scan shift through every chain of a layout netlist, and the same bench on a copy in which two flops of
 # one chain have their scan inputs swapped, which it must fail with that chain's new length.

@@ -497,12 +497,17 @@ integration notes, and run r11 re-closed the base on them.
        ``make bench-checks``, which CI runs.
      - ``runs/r16_mutants_ci.rst``, ``runs/r12_mutants.rst``
    * - 15
-     - The floorplan check's scan rule reads the chains from the DEF and does not trace through inverters, so it
-       fails on the routed DEFs of both revisions, where timing repair put inverter pairs into some chains. It runs
+     - The floorplan check's scan rule read the chains from the DEF and did not trace through inverters, so it
+       failed on the routed DEFs of both revisions, where timing repair put inverter pairs into some chains. It ran
        on the placed DEF only.
      - Minor
-     - None yet. The scan shift bench runs every chain of the routed netlist and passes.
-     - ``make scanshift`` on both revisions
+     - Fixed. The scan rule follows each hop from one flop's ``Q`` to the next flop's ``SCD`` through buffers and
+       inverters, and fails a hop with an odd number of inverters, naming the chain and both flops. Sign-off runs
+       the check on the final DEF of each revision, with every rule but utilization (which holds the placed
+       netlist) and with each chain held to the stitching table flop for flop.
+     - ``make check-floorplan-final`` and ``make check-floorplan-scan-fails`` in the sign-off of both revisions.
+       The latter breaks chain 5 in copies of the final DEF, once by moving a flop's scan input onto the net of
+       the flop before it and once by turning a buffer on a hop into an inverter. ``make scanshift`` as before
    * - 16
      - The specification has every functional input go straight to a flop near its pin, but repair placed some
        input buffers far inside the block (``rx_valid``'s about 745 um from the west edge), which lengthens the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -47,6 +47,10 @@ NOT_LOGIC = re.compile(r"fill|decap|tap", re.I)
 
 # Pins that pass a clock or a chain straight through a cell
 THROUGH = {"sg13g2_slgcp_1": ("CLK", "GCLK"), "sg13g2_lgcp_1": ("CLK", "GCLK")}
+
+# Cells that a chain may pass through
+BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTERS = re.compile(r"sg13g2_inv_")
 
 
 def kit_lefs():
@@ -323,11 +327,12 @@ def area(box):
 
 
 class Checker:
-    def __init__(self, design, masters, sites, settings):
+    def __init__(self, design, masters, sites, settings, chain_table=None):
         self.design = design
         self.masters = masters
         self.sites = sites
         self.settings = settings
+        self.chain_table = chain_table
         self.core = core_box(design, sites)
         self.macros = {name: component for name, component in design.components.items()
                        if masters.get(component.master) and masters[component.master].is_block}
@@ -532,13 +537,15 @@ class Checker:
                 (drivers if lef_pin.direction == "OUTPUT" else sinks).setdefault(net, []).append((owner, pin))
         net_of = {(owner, pin): net for net, pins in self.design.nets.items() for owner, pin in pins}
 
+        def signal_pins(component, direction):
+            master = self.masters.get(component.master)
+            return [name for name, pin in (master.pins.items() if master else [])
+                    if pin.direction == direction and pin.use not in ("POWER", "GROUND")]
+
         def is_flop(component):
             master = self.masters.get(component.master)
             return master is not None and "CLK" in master.pins and any(
                 pin.direction == "OUTPUT" and name.startswith("Q") for name, pin in master.pins.items())
-
-        def is_buffer(component):
-            return re.match(r"sg13g2_(buf|dlygate)", component.master) is not None
 
         def clock_of(owner):
             seen, current = set(), net_of.get((owner, "CLK"))
@@ -558,24 +565,46 @@ class Checker:
                     return f"{source[0]} ({component.master})"
             return None
 
-        def next_scan(net, seen):
-            """The scan flops whose SCD this net reaches, through buffers."""
+        # Repair may put buffers and inverters anywhere on a chain, so each hop is followed through
+        # them and its inverters are counted.
+        def trace(net, seen, inverters=0, cells=0):
+            """The scan inputs and ports that this net reaches through buffers and inverters."""
             found, ports = [], []
             for owner, pin in sinks.get(net, []):
                 if owner == "PIN":
-                    ports.append(pin)
+                    ports.append((pin, inverters, cells))
                     continue
                 component = self.design.components[owner]
                 if pin == "SCD":
-                    found.append(owner)
-                elif is_buffer(component) and pin == "A":
-                    out = net_of.get((owner, "X"))
-                    if out and out not in seen:
-                        seen.add(out)
-                        more, more_ports = next_scan(out, seen)
-                        found += more
-                        ports += more_ports
+                    found.append((owner, inverters, cells))
+                    continue
+                inverting = INVERTERS.match(component.master) is not None
+                if not inverting and not BUFFERS.match(component.master):
+                    continue
+                outputs = signal_pins(component, "OUTPUT")
+                out = net_of.get((owner, outputs[0])) if len(outputs) == 1 else None
+                if out and out not in seen:
+                    seen.add(out)
+                    more, more_ports = trace(out, seen, inverters + inverting, cells + 1)
+                    found += more
+                    ports += more_ports
             return found, ports
+
+        def inverter_text(count):
+            return f"{count} inverter" if count == 1 else f"{count} inverters"
+
+        # Spare cells: every output unconnected and every input but the clock tied or left open
+        def is_tie(net):
+            source = (drivers.get(net) or [None])[0]
+            return source is not None and source[0] != "PIN" and \
+                not signal_pins(self.design.components[source[0]], "INPUT")
+
+        def is_spare(name):
+            component = self.design.components[name]
+            if any(sinks.get(net_of.get((name, pin))) for pin in signal_pins(component, "OUTPUT")):
+                return False
+            return all(net_of.get((name, pin)) is None or is_tie(net_of[(name, pin)])
+                       for pin in signal_pins(component, "INPUT") if pin != "CLK")
 
         problems, lines, chained = [], [], set()
         inputs = sorted((name for name in self.design.ports if re.fullmatch(r"scan_in\[\d+\]", name)),
@@ -583,24 +612,33 @@ class Checker:
         for port in inputs:
             index = re.search(r"\d+", port)[0]
             net, seen, flops, end = self.design.ports[port].net, set(), [], None
+            source, chain_cells, inverter_count = port, 0, 0
             while net is not None:
                 seen.add(net)
-                found, ports = next_scan(net, seen)
-                outputs = [name for name in ports if name.startswith("scan_out")]
+                found, ports = trace(net, seen)
+                outputs = [hop for hop in ports if hop[0].startswith("scan_out")]
                 if outputs:
-                    end = outputs[0]
+                    end, inverters, cells = outputs[0]
+                    chain_cells += cells
+                    inverter_count += inverters
+                    if inverters % 2:
+                        problems.append(f"chain {index} inverts between {source} and {end} ({inverter_text(inverters)})")
                 if len(found) > 1:
-                    problems.append(f"chain {index} forks at net {net} into {', '.join(found[:3])}")
+                    problems.append(f"chain {index} forks at net {net} into {', '.join(hop[0] for hop in found[:3])}")
                     break
                 if not found:
                     break
-                owner = found[0]
+                owner, inverters, cells = found[0]
                 if owner in chained:
                     problems.append(f"chain {index} reaches {owner} a second time")
                     break
+                if inverters % 2:
+                    problems.append(f"chain {index} inverts between {source} and {owner} ({inverter_text(inverters)})")
+                chain_cells += cells
+                inverter_count += inverters
                 flops.append(owner)
                 chained.add(owner)
-                net = net_of.get((owner, "Q"))
+                source, net = owner, net_of.get((owner, "Q"))
                 if net is None or net in seen:
                     break
             clocks = sorted({str(clock_of(flop)) for flop in flops})
@@ -612,16 +650,27 @@ class Checker:
                 problems.append(f"chain {index} mixes clocks: {', '.join(clocks)}")
             elif clocks and clocks[0] not in CLOCK_PORTS:
                 problems.append(f"chain {index} is clocked from {clocks[0]}, not a clock port")
-            lines.append(f"chain {index}: {len(flops)} flops on {', '.join(clocks) or 'no clock'}")
+            if self.chain_table is not None:
+                problems += compare_chain(index, flops, self.chain_table.get(int(index), []))
+            line = f"chain {index}: {len(flops)} flops on {', '.join(clocks) or 'no clock'}"
+            if chain_cells:
+                line += f", {chain_cells - inverter_count} buffers and {inverter_text(inverter_count)} on the way"
+            lines.append(line)
         if len(inputs) != SCAN_CHAINS:
             problems.append(f"{len(inputs)} scan inputs, not {SCAN_CHAINS}")
+        if self.chain_table is not None and sorted(self.chain_table) != list(range(len(inputs))):
+            problems.append(f"the stitching table lists chains {', '.join(map(str, sorted(self.chain_table)))}")
         flops = [name for name, component in self.design.components.items() if is_flop(component)]
+        spares = [name for name in flops if name not in chained and is_spare(name)]
+        flops = [name for name in flops if name not in spares]
         plain = [name for name in flops if "SCD" not in self.masters[self.design.components[name].master].pins]
         loose = [name for name in flops if name not in plain and name not in chained]
         if plain:
             problems.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
         if loose:
             problems.append(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
+        if spares:
+            lines.append(f"{len(spares)} spare flops (outputs open, inputs tied) left out, such as {spares[0]}")
         return not problems, problems + lines if problems else lines
 
 
@@ -646,6 +695,27 @@ def settings_from(values, names):
     return found
 
 
+# Stitching table
+def read_chain_table(path):
+    chains = {}
+    with open(path) as table:
+        next(table)
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 4:
+                chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[3]))
+    return {chain: [name for _, name in sorted(rows)] for chain, rows in chains.items()}
+
+
+def compare_chain(index, flops, listed):
+    for position, (found, wanted) in enumerate(zip(flops, listed)):
+        if found != wanted:
+            return [f"chain {index} holds {found} at position {position}, where the stitching table has {wanted}"]
+    if len(flops) != len(listed):
+        return [f"chain {index} holds {len(flops)} flops, the stitching table {len(listed)}"]
+    return []
+
+
 def read_pending(path):
     rows = {}
     if path.exists():
@@ -667,6 +737,10 @@ CHECKS = {
     "settings": Checker.flow_settings,
 }
 
+# Rules that hold the placed netlist rather than the layout. Clock trees and repair add about three
+# points of utilization after placement.
+PLACED_ONLY = {"utilization": "it holds the placed netlist"}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -676,6 +750,9 @@ def main():
     parser.add_argument("--settings", type=Path, action="append", default=[],
                         help="a flow settings file (make or Tcl); may be repeated")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="more LEF files")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed; the rules that hold the placed netlist do not run")
+    parser.add_argument("--chains", type=Path, help="the stitching table, which every chain must follow")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending",
                         help="open items; a failing check listed as floorplan/NAME does not fail the run")
     arguments = parser.parse_args()
@@ -684,8 +761,17 @@ def main():
     unknown = [name for name in chosen if name not in CHECKS]
     if unknown:
         parser.error(f"unknown checks: {', '.join(unknown)}")
-    if not arguments.def_file.is_file():
-        print(f"FAIL {arguments.def_file} does not exist")
+    left_out = [name for name in chosen if arguments.routed and name in PLACED_ONLY]
+    chosen = [name for name in chosen if name not in left_out]
+    stage = "routed" if arguments.routed else "placed"
+    print(f"rules run on the {stage} DEF: {', '.join(chosen) or 'none'}")
+    for name in left_out:
+        print(f"     {name} left out, because {PLACED_ONLY[name]}")
+    problem = "no rule left to run" if not chosen else next(
+        (f"{path} does not exist" for path in [arguments.def_file, arguments.chains]
+         if path is not None and not path.is_file()), None)
+    if problem:
+        print(f"FAIL {problem}")
         print("floorplan: 0 passed, 1 failed")
         return 1
 
@@ -694,7 +780,8 @@ def main():
     missing = sorted({component.master for component in design.components.values() if component.master not in masters})
     values = read_settings(arguments.settings)
     settings = settings_from(values, SETTING_NAMES)
-    checker = Checker(design, masters, sites, settings)
+    chain_table = read_chain_table(arguments.chains) if arguments.chains else None
+    checker = Checker(design, masters, sites, settings, chain_table)
     pending = read_pending(arguments.pending)
 
     passed = failed = 0
