@@ -132,7 +132,8 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(KIT_VIEWS) flow/settings
 endif
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),))
 
-GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/global_place.tcl flow/scan_stitch.tcl \
+GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/global_place.tcl \
+  flow/port_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
   flow/checks.tcl flow/density.tcl
 $(eval $(call stamp,gpl,$(GPL_INPUTS),))
 
@@ -471,15 +472,15 @@ VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
 VIEW_SDC := constraints/views.sdc
 FLOW_ENV += VIEW_DIR='$(VIEW_DIR)' VIEW_REVISION='$(REVISION)' VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_SDC='$(VIEW_SDC)'
 
-.PHONY: views views-revision views-check-fails pin-order-compare pin-order-fails
+.PHONY: views views-revision views-check-fails pin-order-compare pin-order-fails abstract-check-fails
 
 views:
 	$(MAKE) --no-print-directory REVISION=base views-revision
 	$(MAKE) --no-print-directory REVISION=edch views-revision
-	$(MAKE) --no-print-directory pin-order-compare pin-order-fails views-check-fails
+	$(MAKE) --no-print-directory pin-order-compare pin-order-fails views-check-fails abstract-check-fails
 
 views-revision: $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).pins.tsv \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
+  $(VIEW_DIR)/check/abstract.txt $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/check/compare_$(corner).txt)
 	@ls -l $(VIEW_DIR) | grep -v '^total'
 
@@ -489,12 +490,25 @@ $(VIEW_DIR)/work/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(foreach corner,$(VIEW_CORNERS
   $(STAMPS)/views.sha
 	$(call layout,flow/views_abstract.tcl,$(VIEW_DIR)/logs/abstract.log)
 
-$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/work/$(TOP).lef scripts/abstract_lef.py
-	python3 scripts/abstract_lef.py $< $@
+# The abstract and the views GDS are moved into the die's frame, with the origin at the die's lower-left corner,
+# since the DEF's die starts above the origin and readers differ on LEF ORIGIN and FOREIGN offsets.
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/work/$(TOP).lef $(FLOW_DIR)/6_final.def scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $< $@ --def $(FLOW_DIR)/6_final.def
 
-$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/check/gds_pins.tsv &: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def \
+  flow/views_gds.py
+	@mkdir -p $(VIEW_DIR)/check $(VIEW_DIR)/logs
+	$(PINNED) $(GDS_TOOL) -b -r flow/views_gds.py -rd def_file=$(FLOW_DIR)/6_final.def \
+	  -rd gds_in=$(FLOW_DIR)/6_final.gds -rd gds_out=$(VIEW_DIR)/$(TOP).gds \
+	  -rd pins_file=$(VIEW_DIR)/check/gds_pins.tsv -rd layer_map=$(LAYER_MAP) -rd top=$(TOP) \
+	  > $(VIEW_DIR)/logs/gds.log 2>&1 || { tail -20 $(VIEW_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(VIEW_DIR)/logs/gds.log
+
+$(VIEW_DIR)/check/abstract.txt: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/check/gds_pins.tsv $(FLOW_DIR)/6_final.def \
+  scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py $(VIEW_DIR)/$(TOP).lef $(FLOW_DIR)/6_final.def \
+	  --gds-pins $(VIEW_DIR)/check/gds_pins.tsv > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@ && tail -1 $@
 
 $(VIEW_DIR)/$(TOP).pins.tsv: $(FLOW_DIR)/6_final.def scripts/pin_order.py
 	@mkdir -p $(@D)
@@ -543,6 +557,23 @@ views-check-fails: $(VIEW_DIR)/check/block_fast.tsv $(VIEW_DIR)/check/model_slow
 	@grep -q '^FAIL .*clock_to_output_max' $(VIEW_DIR)/check/wrong_corner.txt \
 	  || { tail -5 $(VIEW_DIR)/check/wrong_corner.txt; echo "the view check failed for another reason"; exit 1; }
 	@echo "the view check rejected the slow view against the fast block, as it must"
+
+# A copy of the abstract with every shape moved up by one Metal3 track (0.42 um) must be rejected.
+abstract-check-fails: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/check/gds_pins.tsv $(FLOW_DIR)/6_final.def \
+  scripts/compare_abstract.py
+	@mkdir -p $(CHECK_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", \
+	    lambda m: f"RECT {m[1]} {float(m[2]) + 0.42:.3f} {m[3]} {float(m[4]) + 0.42:.3f} ;", text); \
+	  sys.exit("no shape moved") if moved == text else open(sys.argv[2], "w").write(moved)' \
+	  $(VIEW_DIR)/$(TOP).lef $(CHECK_DIR)/moved_abstract.lef
+	@if python3 scripts/compare_abstract.py $(CHECK_DIR)/moved_abstract.lef $(FLOW_DIR)/6_final.def \
+	  --gds-pins $(VIEW_DIR)/check/gds_pins.tsv > $(CHECK_DIR)/moved_abstract.log 2>&1; then \
+	  echo "the abstract check passed an abstract moved by one track"; exit 1; fi
+	@grep -q '^FAIL pin rx_valid: ' $(CHECK_DIR)/moved_abstract.log \
+	  || { tail -5 $(CHECK_DIR)/moved_abstract.log; echo "the abstract check failed for another reason"; exit 1; }
+	@grep -E '^FAIL (pin rx_valid|outside)' $(CHECK_DIR)/moved_abstract.log
+	@echo "the abstract check rejected the abstract moved by one track, as it must"
 
 # Both revisions must offer the chip the same pins; a copy of the base's DEF with one pin moved by two tracks
 # must be rejected.

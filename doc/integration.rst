@@ -224,10 +224,12 @@ Connection                       TopVia2 arrays wherever a strap crosses a TopMe
 Crossings                        306 on VDD, 280 on VSS
 ================================ =====================================================================
 
-Coordinates are in the block's own frame, which the DEF, the GDS and the abstract share. Its origin lies 1.26 um
-below the die's lower-left corner, since the die runs from (0, 1.26) to (2,628.48, 1,325.52) um. The chip
-may place the straps at another offset, or closer together, as long as every TopMetal1 strap is joined at least at
-these heights; a sparser grid raises the block's drop.
+Coordinates in this section are in the frame of the block's routed DEF and GDS, in which the die runs from
+(0, 1.26) to (2,628.48, 1,325.52) um. The abstract and the views GDS are in the die's own frame instead, with the
+origin at the die's lower-left corner, which is also an instance's placement point (Views). A height y given here is
+therefore y - 1.26 um above the placement point. The chip may place the straps at another offset, or closer
+together, as long as every TopMetal1 strap is joined at least at these heights. A sparser grid raises the block's
+drop.
 
 Sign-off feeds each rail at these crossings (the points are written by ``scripts/power_sources.py`` from the routed
 DEF, and ``make power-sources`` checks that the configuration holds the current ones). The static drop inside the
@@ -274,6 +276,14 @@ is not checked as such.
 ``make scanshift`` shifts a pattern through every chain of the routed netlist in the simulator at 40 ns, and
 ``make scanshift-fails`` shows that the same bench fails a copy with one chain broken. With ``REVISION=edch`` both
 run on the final drop. On the builds of runs r11 and r15 all eight chains passed, in 879 and 937 shifts.
+
+The floorplan check's scan rule reads the same chains from the layout. It follows each chain from ``scan_in[n]`` through
+the flops to ``scan_out[n]``, across any buffers and inverters that repair put between two flops, and fails a chain that
+forks, ends at another port, mixes clocks or passes an odd number of inverters between two flops. Spare flops, whose
+outputs are open and whose inputs are tied, belong to no chain and are left out. ``make check-floorplan`` runs the rule
+on the placed DEF in CI. In sign-off, ``make check-floorplan-final`` runs it on the final DEF of each revision, where
+every chain must also match the stitching table flop for flop, and ``make check-floorplan-scan-fails`` shows that it
+rejects copies of that DEF in which chain 5 skips a flop or gains a single inverter.
 
 Antennas at the ports
 =====================
@@ -344,10 +354,11 @@ same files, for a cell named ``quinag_pic`` in both revisions:
 ============================== ==================================================================================
 File                           Content
 ============================== ==================================================================================
-``quinag_pic.gds``             The routed layout with the kit's cells and SRAMs, top cell ``quinag_pic``
-``quinag_pic.lef``             Abstract: outline, signal pins on Metal2 and Metal3, the TopMetal1 supply straps as
-                               pins, antenna figures, and obstructions on Metal1 to TopMetal1 that leave the supply
-                               straps open from above and TopMetal2 free
+``quinag_pic.gds``             The routed layout with the kit's cells and SRAMs, top cell ``quinag_pic``, in the
+                               die's frame
+``quinag_pic.lef``             Abstract in the die's frame: outline, signal pins on Metal2 and Metal3, the
+                               TopMetal1 supply straps as pins, antenna figures, and obstructions on Metal1 to
+                               TopMetal1 that leave the supply straps open from above and TopMetal2 free
 ``quinag_pic.v``               Final netlist with the scan chains, the clock trees and the repair cells
 ``quinag_pic_CORNER.lib``      Timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                                (1.32 V, -40 C) corners, functional mode, library ``quinag_pic_REVISION_CORNER``
@@ -358,8 +369,18 @@ File                           Content
 ``clock_tree_CORNER.txt``      Clock latency at the flops and SRAM clock pins (Clocks)
 ============================== ==================================================================================
 
-The abstract's outline runs from the frame's origin to (2,628.48, 1,325.52) um, so it includes the 1.26 um below the
-die (Power). The kit's extraction rules hold a single model, so the three SPEF files come from one extraction and are
+The routed DEF and GDS keep the layout tool's frame, in which the die starts 1.26 um above the origin, because the
+floorplan snaps the core to the row grid. The abstract and the views GDS are both moved down by the die's lower-left
+corner, read from the final DEF, so that in both the die runs from (0, 0) to (2,628.48, 1,324.26) um. The
+abstract's outline is the die, its ORIGIN and FOREIGN offset are 0 0, and the placement point of an instance is
+both the die's lower-left corner and the origin of the GDS cell, in every orientation. A pin at height y in the
+routed DEF (Placement, Power and the pin order file) is at y - 1.26 um in the abstract and the views GDS. We move the
+views rather than give the offset with ORIGIN and FOREIGN because readers differ on those. OpenROAD placed an
+abstract in the DEF's frame with ``ORIGIN 0 -1.26`` correctly, but KLayout placed the GDS cell that FOREIGN names
+1.26 um (offset 0 0) or 2.52 um (offset 0 -1.26) away from the outline, and in the opposite direction when the
+instance is mirrored (FS).
+
+The kit's extraction rules hold a single model, so the three SPEF files come from one extraction and are
 the same, as in the block's sign-off; the corners differ in their cells. The Liberty views carry the clock-tree
 latency as arcs of the clock pins, setup and hold at the inputs and clock-to-output at the outputs, without the
 block's derates and uncertainty, which the chip applies at its own level.
@@ -376,3 +397,10 @@ view against the block timed at the fast corner (clock-to-output 2.98 ns in the 
 layer, place or size. They agree on all 228 signal pins and 69 supply straps (run r18). ``make pin-order-fails`` shows
 that a copy of the base's DEF with ``cln_i[0]`` moved by two tracks along its edge is rejected. ``make views`` runs
 both after building the views.
+
+Each revision's abstract is also compared with its final DEF (``scripts/compare_abstract.py``). In the die's frame,
+the outline must be the die, the ORIGIN and FOREIGN offset 0 0, every shape inside the outline, and every pin must
+have exactly the DEF's shapes on the DEF's layers. The views GDS must hold the same pin shapes on the pin layers of
+the kit's layer map, a label of each pin on one of its shapes, and the die as its boundary. ``make
+abstract-check-fails`` shows that a copy of the abstract with every shape moved up by one Metal3 track (0.42 um) is
+rejected.
