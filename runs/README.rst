@@ -29,7 +29,8 @@ r16 ``5dbee7d`` mutation check (CI)     n/a      n/a      n/a       n/a      n/a
 r17 ``1ebd816`` release 1.0, both       +1.536   0.000    +0.063    0%       0      631,021    `r17 <r17_release.rst>`_
 r18 ``83dd695`` views, both revisions   n/a      n/a      n/a       n/a      n/a    n/a        `r18 <r18_views.rst>`_
 r19 ``160b038`` final drop case (RTL)   n/a      n/a      n/a       n/a      n/a    n/a        `r19 <r19_edch_survivor31.rst>`_
-r20 ``8c3924b`` final drop case (RTL)   n/a      n/a      n/a       n/a      n/a    n/a        `r20 <r20_edch_survivor31_case.rst>`_
+r20 ``2a947a9`` final drop case (RTL)   n/a      n/a      n/a       n/a      n/a    n/a        `r20 <r20_edch_survivor31_case.rst>`_
+r21 ``281de17`` layout, both revisions  n/a      n/a      n/a       0%       0      see record `r21 <r21_layout_procs.rst>`_
 === =========== ======================= ======== ======== ========= ======== ====== ========== =============================
 
 The r17 row gives the base's figures; the final drop's in r17 equal r15's. r06 is the placement of the arrangement
