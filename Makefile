@@ -340,7 +340,8 @@ signoff:
 	  $(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
 	  $(MAKE) --no-print-directory REVISION=edch signoff-revision || status=1; exit $$status
 
-OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-scan-fails fourstate scanshift scanshift-fails \
+OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails fourstate \
+  scanshift scanshift-fails \
   power-sources $(if $(BASE_FINAL_DB),compare-frozen compare-frozen-fails)
 
 .PHONY: signoff-revision power-sources compare-frozen compare-frozen-fails
@@ -389,7 +390,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --revision $(REVISION) --settings flow/settings.tcl $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --revision $(REVISION) --settings flow/settings.tcl \
+	  --port-cells $(REPORTS)/port_registers.txt $(PLACED_DEF)
 
 # A small DEF with a sample pin on the east edge must be rejected with the pin named.
 check-floorplan-fails:
@@ -403,10 +405,30 @@ check-floorplan-fails:
 
 # The final DEF of each revision at sign-off. Utilization is left out because it holds the placed netlist, and
 # every chain must follow the stitching table through the buffers and inverter pairs that repair added.
-.PHONY: check-floorplan-final check-floorplan-scan-fails
+.PHONY: check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails
 check-floorplan-final: $(FLOW_DIR)/6_final.def
 	python3 scripts/check_floorplan.py --routed --revision $(REVISION) --settings flow/settings.tcl \
-	  --chains $(REPORTS)/scan_chains.tsv $(FLOW_DIR)/6_final.def
+	  --chains $(REPORTS)/scan_chains.tsv --port-cells $(REPORTS)/port_registers.txt $(FLOW_DIR)/6_final.def
+
+# A copy of the final DEF with rx_valid's register moved 400 um into the block must be rejected.
+MOVED_PORT := rx_valid
+
+check-floorplan-port-fails: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(CHECK_DIR)
+	python3 -c 'import re, sys; port, table, text = sys.argv[1], open(sys.argv[2]).read(), open(sys.argv[3]).read(); \
+	  register = [line.split()[1] for line in table.splitlines() if line.split()[0] == port and "dfr" in line.split()[2]][0]; \
+	  moved = re.sub(r"(- " + re.escape(register) + r" \S+ .*?\+ PLACED \( )(\d+)", \
+	    lambda m: m[1] + str(int(m[2]) + 400000), text, count=1, flags=re.S); \
+	  sys.exit("no register moved") if moved == text else open(sys.argv[4], "w").write(moved)' \
+	  $(MOVED_PORT) $(REPORTS)/port_registers.txt $(FLOW_DIR)/6_final.def $(CHECK_DIR)/moved_port_register.def
+	@if python3 scripts/check_floorplan.py --routed --only port_registers --pending /dev/null \
+	  --port-cells $(REPORTS)/port_registers.txt $(CHECK_DIR)/moved_port_register.def \
+	  > $(CHECK_DIR)/moved_port_register.log 2>&1; then \
+	  echo "the floorplan check passed a DEF with the $(MOVED_PORT) register moved away"; exit 1; fi
+	@grep -q 'of $(MOVED_PORT) is .* um from the pin, over' $(CHECK_DIR)/moved_port_register.log \
+	  || { cat $(CHECK_DIR)/moved_port_register.log; echo "the floorplan check failed for another reason"; exit 1; }
+	@grep 'of $(MOVED_PORT) is' $(CHECK_DIR)/moved_port_register.log
+	@echo "the floorplan check rejected the moved $(MOVED_PORT) register, as it must"
 
 # Two copies of the final DEF with one chain broken, which the scan rule must reject with the chain and its
 # flops named. In the first a flop's scan input moves onto the net of the flop before it, so the chain forks
@@ -455,6 +477,15 @@ scanshift-fails: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # CI runs both on the netlist of global placement, which has the same chains without the repair buffers.
 scanshift-placed scanshift-fails-placed:
 	@$(MAKE) --no-print-directory $(@:-placed=) SCAN_NETLIST=$(FLOW_DIR)/2_2_scan_stitch.v SCAN_DIR=$(SCAN_DIR)/placed
+
+# The free spare cell of each kind nearest to a cell of the final layout, as a metal-only change finds it
+SPARE_NEAR ?= u_output_streamer.cln_valid$$_DFF_PP0_
+
+.PHONY: spare-query
+spare-query: $(FLOW_DIR)/6_final.odb
+	$(call layout,flow/spare_query.tcl,$(FLOW_DIR)/logs/spare_query.log)
+	@grep -A12 '^spares nearest' $(FLOW_DIR)/logs/spare_query.log
+spare-query: private FLOW_ENV += SPARE_NEAR='$(SPARE_NEAR)'
 
 # ----------------------------------------------------------------------------------------------------------
 # Views for the chip

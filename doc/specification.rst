@@ -755,7 +755,8 @@ Microarchitecture
 =================
 
 The block is flat, with one module per unit or memory wrapper. Every functional port goes straight into a flop placed
-near its pin, and every output comes straight from one. The clock period is 11.111 ns at the slow corner, and SRAM
+near its pin (the bus inputs through the slave's capture and handshake gates), and every output comes straight from
+one. The clock period is 11.111 ns at the slow corner, and SRAM
 reads take 5.2 to 9.0 ns there, so the address, data and enables of every SRAM come from flops, and every read data
 bus goes straight into a register at the macro's pins. The SRAM clocks run about 1 ns ahead of the registers around
 them.
@@ -1225,3 +1226,72 @@ North  ``tap_*``, ``dec_*``                                                 x 1,
 South  ``s_axi_*``, ``irq``, ``clk``, ``rst_n``, ``axi_aclk``,              x 1,415.7 to 1,897.8 (centre)
        ``axi_aresetn``, ``test_mode``, ``scan_*``
 ====== ==================================================================== ===================================
+
+Port registers
+--------------
+
+The chip's port budgets leave the block a short path at each port: a pin buffer, a short wire and the first
+register. The layout holds every functional port to that. An input's registers are the flops nearest to it in
+gates. The sample, tap and decided-bit inputs and the two resets reach a flop through the pin buffer alone, and the
+bus inputs reach the slave's capture and handshake flops through one to four gates. An output's register drives it
+through the pin buffer. The clock, scan and test ports are left out, since the scan ports' budget allows for a chain
+end far from its pin.
+
+The flow finds these cells by query (``flow/port_registers.tcl``) after the pin buffers are inserted and fixes
+them at the free sites nearest their pin before global placement, which then places the logic around them. Every
+port's pin buffer is placed first, then the next cell of each port, so that the ports of a crowded edge share the
+sites near their pins. The cells are released after global placement, and later stages move them only to legalize.
+The table of port cells (``reports/port_registers.txt``) lists each port's cells with their distance from the pin.
+
+The bound is 150 um from the pin's centre to each cell's centre (Manhattan), for the register, the gates and every
+buffer or delay cell that repair later puts on the port's net. It follows from the area of the port cells and the
+pins' spans:
+
+====== ======= ====== ============ =================== ==========================================
+Edge   Ports   Cells  Area (um2)   Pin span (um)       Depth of a band along the span at 60% (um)
+====== ======= ====== ============ =================== ==========================================
+South  109     393    8,261        267                 52
+North  54      108    3,821        282                 23
+West   19      38     1,344        220                 10
+East   18      36     1,274        14                  37 (a half circle)
+====== ======= ====== ============ =================== ==========================================
+
+A port at the end of its edge's span has its cells up to a band's depth inward and along the span, so the busiest
+edge needs about 100 um. The bound leaves half as much again for legalization and repair. A 150 um wire adds about
+30 fF and a few tens of picoseconds at the slow corner, which the port budgets absorb. The floorplan check holds the
+placed and the final DEF of each revision to the bound (``make check-floorplan``, ``make check-floorplan-final``),
+and a copy of the final DEF with ``rx_valid``'s register moved 400 um inward must fail it
+(``make check-floorplan-port-fails``).
+
+Spare cells
+-----------
+
+The block carries spare gates, so that a late fix can be made in the metal layers alone. There are 30 groups of ten
+cells and a scan flop in every fourth group, 316 cells in all, about 1% of the base's synthesized cells:
+
+==================== ====================== ========= =====================================================
+Cell                 Master                 Count     Use in a fix
+==================== ====================== ========= =====================================================
+Two-input NAND       ``sg13g2_nand2_1``     60        Any gate, with an inverter
+Two-input NOR        ``sg13g2_nor2_1``      60        Any gate, with an inverter
+Inverter             ``sg13g2_inv_2``       60        Polarity, and a driver for a longer net
+Multiplexer          ``sg13g2_mux2_1``      30        A select or a bypass
+Scan flop            ``sg13g2_sdfrbpq_1``   8         A missing register or retimed stage
+Tie-low              ``sg13g2_tielo``       68        Ties the inputs of its group
+Tie-high             ``sg13g2_tiehi``       30        A constant one for a fix
+==================== ====================== ========= =====================================================
+
+The groups are spread over the logic, not over the die. After global placement the core is cut into bins of
+200 um, and each bin gets groups in proportion to the cell area that placement put there (largest remainder
+first), at the centre of its logic (``flow/spare_cells.tcl``). Each group ties the inputs of its four two-input
+gates to one tie-low cell and those of its inverters and multiplexer to another, and a spare flop has a tie-low
+cell of its own, with its clock and reset held low. Outputs stay open. The cells and their tie nets are marked
+don't-touch, so repair leaves them alone, and the scan stitching skips every instance whose name starts with
+``spare_``. The floorplan check counts the mix and checks the ties and open outputs in every layout.
+
+A metal-only change takes the free spare of the master it needs nearest to the logic it mends:
+``nearest_spare`` in ``flow/spares.tcl`` returns it (a spare is free while its outputs are open), and ``use_spare``
+moves its inputs off the tie net and wires it in. ``make spare-query SPARE_NEAR=CELL`` lists the nearest free spare
+of each kind to a cell of the final layout. The change then routes only the touched nets, and sign-off compares the
+result with the released layout by a frozen comparison of the base layers (``keep = ["base_layers"]``), which lets
+only wires and vias change.

@@ -6,6 +6,9 @@ read_kit
 read_db $::env(FLOW_BASE_DB)
 
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {

@@ -9,10 +9,15 @@ set dbu [$block getDbUnitsPerMicron]
 # Every port that switches gets a buffer at its pin; test_mode and scan_en, which the functional
 # constraints hold constant, are buffered with the scan enable tree later.
 buffer_ports -inputs -outputs
+source [file dirname [info script]]/port_registers.tcl
 
 global_placement {*}$place_options -density $place_density
+foreach inst $fixed_port_cells {
+  $inst setPlacementStatus PLACED
+}
 save_stage 2_1_global_place
 source [file dirname [info script]]/density.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 # Chains by legal places
 # The chains are ordered on the places that the flops keep through the later stages, not on the

@@ -76,6 +76,7 @@ foreach {plain scan} $scan_twins {
 set domains {}
 foreach inst [$block getInsts] {
   if {![dict exists $scan_masters [[$inst getMaster] getName]]} { continue }
+  if {[string match ${spare_prefix}* [$inst getName]]} { continue }
   set port [clock_port_of $inst]
   if {$port ni $clock_ports} {
     error "scan: [$inst getName] has no clock from $clock_ports"

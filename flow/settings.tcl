@@ -28,6 +28,24 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_edge_margin 15.0
 
+# Port registers
+# Every functional port's first register, its pin buffer and the gates between are fixed at the pin
+# before global placement. The bus inputs reach their registers through up to four gates.
+set test_ports {scan_en test_mode}
+set port_gate_depth 4
+
+# Spare cells
+# 30 groups of ten cells and a scan flop with its tie in every fourth group, about 1% of the logic
+# cells, spread by the logic's area in bins of 200 um.
+set spare_prefix spare_
+set spare_groups 30
+set spare_bin 200.0
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_gates {nand 2 sg13g2_nand2_1 nor 2 sg13g2_nor2_1 inv 2 sg13g2_inv_2 mux 1 sg13g2_mux2_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flop_every 4
+
 # Power grid
 set rail_width 0.44
 set strap_layer TopMetal1

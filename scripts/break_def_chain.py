@@ -47,8 +47,12 @@ def skip(text, names, chain, components, nets):
     start, end, _ = scan_input(text, nets, moved)
     text = text[:start] + text[end:]
     _, end, _ = scan_input(text, nets, skipped)
-    net, _, _ = net_around(text, end)
     text = text[:end] + f"( {moved} SCD ) " + text[end:]
+
+    # The check names the net where the hop starts, the output of the flop before, which differs from the scan
+    # input's net where a buffer stands between them.
+    output = only(text, r"\(\s*" + re.escape(names[position - 1]) + r"\s+Q\s*\)", f"{names[position - 1]}'s Q", *nets)[1]
+    net, _, _ = net_around(text, output)
     return text, f"chain {chain} forks at net {net} into {skipped}, {moved}"
 
 

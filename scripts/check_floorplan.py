@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+import port_cells
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # Targets
@@ -41,6 +43,16 @@ PIN_SIDES = [
     (r"tap_|dec_", "north"),
     (r"s_axi_|irq$|clk$|axi_aclk$|rst_n$|axi_aresetn$|test_mode$|scan_en$|scan_in\[|scan_out\[", "south"),
 ]
+
+# Port registers: every cell between a functional port's pin and its first register, and the register
+PORT_CELL_UM = 150.0
+
+# Spare cells, by master: 30 groups of two NAND2, two NOR2, two inverters, a multiplexer, two tie-low cells
+# and a tie-high cell, and a scan flop with a tie-low cell in every fourth group
+SPARE_PREFIX = "spare_"
+SPARE_COUNTS = {"sg13g2_nand2_1": 60, "sg13g2_nor2_1": 60, "sg13g2_inv_2": 60, "sg13g2_mux2_1": 30,
+                "sg13g2_tielo": 68, "sg13g2_tiehi": 30, "sg13g2_sdfrbpq_1": 8}
+SPARE_TIES = re.compile(r"sg13g2_tie(lo|hi)$")
 
 # Cells left out of the utilization
 NOT_LOGIC = re.compile(r"fill|decap|tap", re.I)
@@ -327,7 +339,8 @@ def area(box):
 
 
 class Checker:
-    def __init__(self, design, masters, sites, settings, chain_table=None):
+    def __init__(self, design, masters, sites, settings, chain_table=None, port_table=None):
+        self.port_table = port_table
         self.design = design
         self.masters = masters
         self.sites = sites
@@ -518,6 +531,63 @@ class Checker:
             problems.append(f"{SETTING_NAMES['halo_um'][0]} gives no halo around the macros")
         shown = ", ".join(f"{SETTING_NAMES[key][0]} {value}" for key, value in sorted(self.settings.items()))
         return not problems, problems or [shown]
+
+    # Port registers
+    def port_registers(self, revision):
+        if self.port_table is None:
+            return False, ["the flow's table of port cells (reports/port_registers.txt) was not given"]
+        problems, removed, count, worst = [], [], 0, (0.0, "", "")
+        for port, cells, registers in port_cells.port_cells(self.design, self.masters, CLOCK_PORTS, self.port_table):
+            count += 1
+            if not registers:
+                problems.append(f"{port.name} has no register in the table or in the DEF")
+            for cell in cells:
+                if cell not in self.design.components:
+                    removed.append(cell)
+                    continue
+                distance = port_cells.distance(self.design, self.masters, port, cell, placed_box)
+                worst = max(worst, (distance, port.name, cell))
+                if distance > PORT_CELL_UM:
+                    problems.append(f"{cell} of {port.name} is {distance:.1f} um from the pin, over {PORT_CELL_UM:.0f} um")
+        lines = [f"{count} ports; the farthest cell is {worst[2]} of {worst[1]}, {worst[0]:.1f} um from the pin, "
+                 f"within {PORT_CELL_UM:.0f} um"]
+        if removed:
+            lines.append(f"{len(set(removed))} gates of the table are gone from the DEF (repair removed or merged them): "
+                         + ", ".join(sorted(set(removed))[:4]))
+        return not problems, problems + lines[1:] if problems else lines
+
+    # Spare cells
+    def spares(self, revision):
+        spares = {name: component for name, component in self.design.components.items()
+                  if name.replace("\\", "").startswith(SPARE_PREFIX)}
+        counts = {}
+        for component in spares.values():
+            counts[component.master] = counts.get(component.master, 0) + 1
+        problems = [f"{counts.get(master, 0)} spare {master}, not {wanted}"
+                    for master, wanted in SPARE_COUNTS.items() if counts.get(master, 0) != wanted]
+        problems += [f"spare {master} is not of the planned mix" for master in counts if master not in SPARE_COUNTS]
+        netlist = port_cells.Netlist(self.design, self.masters)
+        for name, component in sorted(spares.items()):
+            master = self.masters.get(component.master)
+            if component.status == "UNPLACED" or master is None:
+                problems.append(f"{name} is not placed")
+                continue
+            for pin, shape in master.pins.items():
+                net = netlist.net_of.get((name, pin))
+                if shape.use != "SIGNAL":
+                    continue
+                if shape.direction == "INPUT":
+                    driver = netlist.driver(net) if net else None
+                    if driver is None or not SPARE_TIES.match(self.design.components[driver].master) \
+                            or not driver.replace("\\", "").startswith(SPARE_PREFIX):
+                        problems.append(f"{name}/{pin} is not tied by a spare tie cell")
+                elif net is not None and not SPARE_TIES.match(component.master):
+                    problems.append(f"{name}/{pin} drives net {net}")
+                elif net is not None and any(not load.replace("\\", "").startswith(SPARE_PREFIX)
+                                             for load, _ in netlist.loads(net)):
+                    problems.append(f"{name}/{pin} ties a cell that is not spare")
+        mix = ", ".join(f"{counts.get(master, 0)} {master}" for master in SPARE_COUNTS)
+        return not problems, problems[:20] + [mix] if problems else [f"{len(spares)} spare cells: {mix}; inputs tied, outputs open"]
 
     # Scan chains
     def scan(self, revision):
@@ -735,6 +805,8 @@ CHECKS = {
     "layers": Checker.layers,
     "scan": Checker.scan,
     "settings": Checker.flow_settings,
+    "port_registers": Checker.port_registers,
+    "spares": Checker.spares,
 }
 
 # Rules that hold the placed netlist rather than the layout. Clock trees and repair add about three
@@ -753,6 +825,7 @@ def main():
     parser.add_argument("--routed", action="store_true",
                         help="the DEF is routed; the rules that hold the placed netlist do not run")
     parser.add_argument("--chains", type=Path, help="the stitching table, which every chain must follow")
+    parser.add_argument("--port-cells", type=Path, help="the flow's table of port cells, for the port register rule")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending",
                         help="open items; a failing check listed as floorplan/NAME does not fail the run")
     arguments = parser.parse_args()
@@ -768,7 +841,7 @@ def main():
     for name in left_out:
         print(f"     {name} left out, because {PLACED_ONLY[name]}")
     problem = "no rule left to run" if not chosen else next(
-        (f"{path} does not exist" for path in [arguments.def_file, arguments.chains]
+        (f"{path} does not exist" for path in [arguments.def_file, arguments.chains, arguments.port_cells]
          if path is not None and not path.is_file()), None)
     if problem:
         print(f"FAIL {problem}")
@@ -781,7 +854,8 @@ def main():
     values = read_settings(arguments.settings)
     settings = settings_from(values, SETTING_NAMES)
     chain_table = read_chain_table(arguments.chains) if arguments.chains else None
-    checker = Checker(design, masters, sites, settings, chain_table)
+    port_table = port_cells.read_table(arguments.port_cells) if arguments.port_cells else None
+    checker = Checker(design, masters, sites, settings, chain_table, port_table)
     pending = read_pending(arguments.pending)
 
     passed = failed = 0
