@@ -1130,7 +1130,8 @@ Floorplan
 Outline
 -------
 
-Utilization is the standard-cell area without fill, tap or decap cells over the core area minus the macro area. The
+Utilization is the standard-cell area without fill, tap, decap or spare cells over the core area minus the macro
+area. The floorplan check gives it with the spare cells too. The
 outline is set so that the scan-inserted base netlist reaches 50%, and the final drop lands near 54% in the same
 outline. At four lanes the macros take:
 

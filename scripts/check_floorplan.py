@@ -359,15 +359,23 @@ class Checker:
     def utilization(self, revision):
         if self.core is None:
             return False, ["the DEF has no rows, so the core is unknown"]
-        logic = sum(self.masters[cell.master].width * self.masters[cell.master].height
-                    for cell in self.cells.values() if not NOT_LOGIC.search(cell.master)
-                    and self.masters[cell.master].kind.split()[:2] not in (["CORE", "SPACER"], ["CORE", "WELLTAP"]))
+        # Spare cells serve no function until a fix uses them, so the target holds the logic without them.
+        logic = spare = 0.0
+        for name, cell in self.cells.items():
+            master = self.masters[cell.master]
+            if NOT_LOGIC.search(cell.master) or master.kind.split()[:2] in (["CORE", "SPACER"], ["CORE", "WELLTAP"]):
+                continue
+            if name.replace("\\", "").startswith(SPARE_PREFIX):
+                spare += master.width * master.height
+            else:
+                logic += master.width * master.height
         macro_area = sum(area(self.box(macro)) for macro in self.macros.values())
         free = area(self.core) - macro_area
         percent = 100.0 * logic / free
         target = UTILIZATION_PCT[revision]
         line = (f"{percent:.1f}% ({logic:.0f} um2 of cells over {area(self.core):.0f} um2 of core less "
-                f"{macro_area:.0f} um2 of macros), target {target:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f} points")
+                f"{macro_area:.0f} um2 of macros), target {target:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f} points; "
+                f"{100.0 * (logic + spare) / free:.1f}% with the {spare:.0f} um2 of spare cells")
         return abs(percent - target) <= UTILIZATION_TOLERANCE_PCT, [line]
 
     # Outline
