@@ -301,7 +301,7 @@ CI_PENDABLE := fourstate
 ci:
 	@passed=0; failed=0; open=0; failures=; \
 	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
+	  echo "==== $$step"; started=$$(date +%s); \
 	  case $$step in edch:*) revision=edch; target=$${step#edch:}; gpl=edch:gpl;; \
 	    *) revision=base; target=$$step; gpl=gpl;; esac; \
 	  case " $$failures " in *" $$gpl "*) case " $(CI_AFTER_GPL) " in *" $$target "*) \
@@ -314,6 +314,7 @@ ci:
 	      failed=$$((failed + 1)); failures="$$failures $$step"; else passed=$$((passed + 1)); fi; \
 	  elif [ $$listed = yes ]; then echo "==== $$step open, as signoff/pending lists"; open=$$((open + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "==== $$step failed"; fi; \
+	  echo "==== $$step took $$(($$(date +%s) - started)) s"; \
 	done; \
 	echo "==== failed:$${failures:- none}; open: $$open"; \
 	echo "ci: $$passed passed, $$failed failed"; \
