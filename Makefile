@@ -162,7 +162,7 @@ ECO_INPUTS := $(FLOW_DIR)/6_1_hold.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP
 $(eval $(call stamp,eco,$(ECO_INPUTS),))
 
 GDS_INPUTS := $(FLOW_DIR)/6_final.def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) \
-  flow/gds.py
+  flow/gds.py flow/fill.py
 $(eval $(call stamp,gds,$(GDS_INPUTS),))
 
 PICTURE_INPUTS := $(FLOW_DIR)/3_detail_place.def flow/picture.tcl
@@ -245,12 +245,14 @@ $(FLOW_DIR)/6_final.odb: $(STAMPS)/eco.sha
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 
-# GDS: the routed DEF merged with the kit's cell and SRAM layouts
+# GDS: the routed DEF merged with the kit's cell and SRAM layouts, then the fill for the kit's density rules
 gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
-	$(call merge_gds,flow/gds.py,$(FLOW_DIR)/logs/6_gds.log,$(FLOW_DIR)/6_final.def,$@,\
+	$(call merge_gds,flow/gds.py,$(FLOW_DIR)/logs/6_gds.log,$(FLOW_DIR)/6_final.def,$(FLOW_DIR)/6_merged.gds,\
 	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
+	$(PINNED) $(GDS_TOOL) -b -r flow/fill.py -rd gds_file=$(FLOW_DIR)/6_merged.gds -rd filled_file=$@ \
+	  > $(FLOW_DIR)/logs/6_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/6_fill.log; exit 1; }
 
 # Routed layout picture
 final: $(REPORTS)/route.png
@@ -332,23 +334,32 @@ readme-picture: $(REPORTS)/route.png
 	convert $(REPORTS)/route.png -resize 900x -colors 64 +dither \
 	  doc/images/layout$(if $(filter edch,$(REVISION)),_edch).png
 
-# Whole sign-off of both revisions: for each, the layout to GDS, the sign-off command, then the project's
-# own checks. A failing step stops here only after the command has written its report, and the final drop
-# is signed off even when the base fails. Each run writes its figures to runs/signoff.csv, which a release
-# run then compares with.
+# Whole sign-off of both revisions: both layouts to GDS (the final drop's starts from the base's), the two
+# sign-off runs side by side, then the project's own checks of each. The final drop is signed off even when
+# the base's run fails. Each run writes its figures to runs/signoff.csv, which a release run then compares with.
 signoff:
+	$(MAKE) --no-print-directory REVISION=base layout
+	$(MAKE) --no-print-directory REVISION=edch layout
+	@mkdir -p build/signoff
 	status=0; \
-	  $(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
-	  $(MAKE) --no-print-directory REVISION=edch signoff-revision || status=1; exit $$status
+	  signoff run signoff/quinag_pic.toml -j 8 --record > build/signoff/base.log 2>&1 & base=$$!; \
+	  signoff run signoff/quinag_pic_edch.toml -j 8 --record > build/signoff/edch.log 2>&1 || status=1; \
+	  wait $$base || status=1; \
+	  cat build/signoff/base.log build/signoff/edch.log; \
+	  $(MAKE) --no-print-directory REVISION=base own-checks || status=1; \
+	  $(MAKE) --no-print-directory REVISION=edch own-checks || status=1; exit $$status
 
 OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails fourstate \
   scanshift scanshift-fails \
   power-sources $(if $(BASE_FINAL_DB),compare-frozen compare-frozen-fails)
 
-.PHONY: signoff-revision power-sources compare-frozen compare-frozen-fails
+.PHONY: signoff-revision own-checks power-sources compare-frozen compare-frozen-fails
 signoff-revision: layout
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record; status=$$?; \
-	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record; status=$$?; $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
+
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # The sign-off's feed points must be the crossings of the chip's grid with this layout's straps.
 power-sources: $(FLOW_DIR)/6_final.def

@@ -1296,3 +1296,51 @@ moves its inputs off the tie net and wires it in. ``make spare-query SPARE_NEAR=
 of each kind to a cell of the final layout. The change then routes only the touched nets, and sign-off compares the
 result with the released layout by a frozen comparison of the base layers (``keep = ["base_layers"]``), which lets
 only wires and vias change.
+
+Fill
+----
+
+The kit's density rules ask for 35 to 60% of Activ and of each metal from Metal1 to Metal5 over the die, 25 to 70% of
+TopMetal1 and TopMetal2, at least 15% of GatPoly, and 25 to 75% of each metal in every 800 um window. The cells, SRAMs
+and wires alone reach 16 to 34% on most of these layers, so ``make gds`` adds fill to the top cell of the merged GDS
+(``flow/fill.py``). Every fill shape is a floating square on the layer's filler datatype (22):
+
+=========== ====================== ========= =====================================================================
+Layer       Square (um)            Gap (um)  Kept out of
+=========== ====================== ========= =====================================================================
+Activ       3.4                    1.2       Every cell's outline and 1.1 um around it, and the SRAMs with 2 um
+Metal1 to 4 2.4, then 1.2          0.42      0.42 um around the layer's shapes, and the SRAMs with 2 um
+Metal5      2.4                    0.6       0.42 um around the layer's shapes
+TopMetal1   7.0                    3.0       3 um around the supply straps
+=========== ====================== ========= =====================================================================
+
+No device layer may lie over a cell, so Activ fill goes only where there is none: in the die margin, the macros'
+halos and the gaps between SRAMs. The metals are filled wherever they are free, between the rails of filler cells
+too, and the smaller squares take what the larger ones leave. An SRAM's outline is a keep-out only on the layers
+that it draws (Activ to Metal4), so Metal5 and TopMetal1 are filled over the SRAMs, between the macro straps. All
+fill stays 1 um inside the die. GatPoly needs no fill, and nothing is put on TopMetal2, which belongs to the chip.
+The fill is not in the extracted parasitics, but no fill shape comes closer than 0.42 um to a wire.
+
+On the base layout the fill brings the layers to these densities over the die:
+
+=========== ============= ============== ===============================
+Layer       Without fill  With fill      Kit's global range
+=========== ============= ============== ===============================
+Activ       33.96%        36.33%         35 to 55%
+GatPoly     18.96%        18.96%         15% or more
+Metal1      32.63%        41.14%         35 to 60%
+Metal2      28.83%        36.73%         35 to 60%
+Metal3      32.98%        39.61%         35 to 60%
+Metal4      33.35%        45.32%         35 to 60%
+Metal5      16.23%        47.10%         35 to 60%
+TopMetal1   5.69%         43.04%         25 to 70%
+TopMetal2   0%            0%             25 to 70%
+=========== ============= ============== ===============================
+
+Metal2 has the least margin, because the channels' routing leaves it few free gaps. With fill, every 800 um window
+holds 30.7% or more of each metal from Metal2 to Metal5 (the lowest was 12.6% on Metal5 without it), against the
+kit's 25 to 75%.
+
+TopMetal2 cannot meet its minimum inside the block, because the block leaves that layer to the chip. The chip's supply
+straps (10 um every 75 um, Power in the integration notes) cover 13% of the block, and the chip must fill TopMetal2
+up to 25% around them.

@@ -15,6 +15,10 @@ synth = "build/synth/quinag_pic.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# The kit's density rules, on the GDS with its fill
+[decks]
+density = true
+
 # Modes
 [[mode]]
 name = "func"

@@ -21,6 +21,10 @@ gds = "build/edch/flow/6_final.gds"
 start = "build/flow/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 
+# The kit's density rules, on the GDS with its fill
+[decks]
+density = true
+
 # Modes
 [[mode]]
 name = "func"
