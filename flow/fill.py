@@ -32,6 +32,10 @@ LAYERS = [
     ("TopMetal1", 126, [(7.0, 10.0)], 3.0, 4.9),
 ]
 
+# Least space between two fill shapes of a layer
+FILL_SPACE = {"Activ": 0.42, "TopMetal1": 3.0}
+FILL_SPACE_METAL = 0.42
+
 
 def um(value):
     return int(round(value / layout.dbu))
@@ -133,10 +137,20 @@ for name, number, passes, space, trans_space in LAYERS:
                     for transform in instance.cell_inst.each_trans():
                         fill.insert(box.transformed(transform))
                         placed += 1
+
+    # Squares placed in neighbouring free polygons can meet corner to corner closer than the rule allows, since
+    # each polygon takes its own pattern origin. Every square in such a pair is dropped.
+    close = fill.space_check(um(FILL_SPACE.get(name, FILL_SPACE_METAL)), False, pya.Region.Euclidian)
+    dropped = 0
+    if not close.is_empty():
+        kept = fill.not_interacting(close.polygons(1))
+        dropped = fill.count() - kept.count()
+        fill = kept
+        placed -= dropped
     top.shapes(target).insert(fill)
 
     print(f"fill: {name:10s} {placed:8d} shapes, {fill.area() * layout.dbu ** 2:12.1f} um2, "
-          f"{time.time() - start:5.1f} s")
+          f"{dropped} dropped for space, {time.time() - start:5.1f} s")
 
 layout.write(filled_file)
 print(f"fill: wrote {filled_file}")
