@@ -332,6 +332,88 @@ Bench runs named ``edch_*`` belong to the final drop's testbench.
        holds at the placer's uniform density of about 0.71, so it spreads into the south tier.
      - The density map at the final drop's first global placement (run r14)
 
+Review of release 1.0
+=====================
+
+Release 1.0 was read as a chip team's hand-off reviewer would read it, and rebuilt from a clean checkout beside the
+locked limits. Its findings were fixed for release 1.1, in the order of the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - Port registers stood far from their pins, against the specification and the chip's port budgets: the
+       cleaned-sample registers 1,939 um from the east edge, ``rx_valid``'s about 800 um inside the west edge,
+       and the long port nets picked up antenna diodes (known weakness 16).
+     - Serious
+     - Each functional port's first register, its pin buffer and the gates between are found by query and fixed
+       at the free sites nearest the pin before global placement (``flow/port_registers.tcl``). The specification
+       derives a bound of 150 um. The farthest port cell is now 109 um from its pin in the base and 111 um in the
+       final drop, and the worst clock-to-output of the cleaned samples fell from 3.48 to 2.38 ns (base, slow
+       corner).
+     - The floorplan check's port register rule on the placed and final DEF of each revision, and
+       ``make check-floorplan-port-fails`` (``rx_valid``'s register moved 400 um). ``runs/r23_release_1_1.rst``
+   * - RR-2
+     - The block carried no spare cells, so a late fix needed new base layers.
+     - Moderate
+     - 316 spare cells (NAND2, NOR2, inverters, multiplexers, scan flops and tie cells, about 1% of the logic)
+       spread over the logic by its area, tied, unloaded, don't-touch and out of the chains
+       (``flow/spare_cells.tcl``). ``flow/spares.tcl`` finds the nearest free spare of a kind for a metal-only
+       change.
+     - The floorplan check's spare rule, ``make spare-query``, scan, equivalence, the four-state run, the scan
+       shift bench and sign-off with the spares in
+   * - RR-3
+     - The scan rule stopped at inverters, so it failed on the routed DEFs and ran on the placed DEF only (known
+       weakness 15).
+     - Minor
+     - The rule traces through buffers and inverter pairs with the polarity counted, and runs on each final DEF.
+     - ``make check-floorplan-final`` and ``make check-floorplan-scan-fails`` in ``make signoff``
+   * - RR-4
+     - The LEF abstract's outline started at the layout's origin, 1.26 um below the die, so it was 1.26 um taller
+       than the die.
+     - Moderate
+     - The abstract and the views GDS are moved into the die's frame, origin at the die's lower-left corner, with
+       ORIGIN and FOREIGN at zero (integration notes, Views).
+     - ``scripts/compare_abstract.py`` in ``make views``, and ``make abstract-check-fails`` (a copy moved by one
+       track)
+   * - RR-5
+     - Eight lines of ``flow/`` used options that only the layout tool has.
+     - Minor
+     - The options stand behind procedures in ``tools/layout_procs.tcl``. Both revisions rebuilt to the same DEFs.
+     - ``runs/r21_layout_procs.rst`` (checksums)
+   * - RR-6
+     - The kit's density rules were never run on the filled layouts.
+     - Moderate
+     - The density rules run in both sign-off configurations, and ``make gds`` fills the merged GDS
+       (``flow/fill.py``). Every density rule of the block passes but TopMetal2's global minimum, which is the
+       chip's (``signoff/pending``). The first fill broke the kit's filler space rules where squares of neighbouring
+       free polygons met corner to corner (127 markers in the base's release run); the fill step now drops every
+       such pair (commit ``50a7147``).
+     - Sign-off's ``drc`` check with ``[decks] density = true``, ``runs/r22_density.rst``, ``runs/r23_release_1_1.rst``
+   * - RR-7
+     - Mutant 31 of the final drop's draw, a wrong-slot select of the E-DPCCH half-signs, passed the bench (known
+       weakness 17).
+     - Moderate
+     - The final drop case ``edch_far_delays`` regenerates half-symbols 8 and 9 of a pass's first slot with the
+       E-DPCCH present and the DPCCH bits of the two slots differing.
+     - ``runs/r20_edch_survivor31_case.rst``: the case fails with ``+signoff_mutant=31`` on the mutation check's
+       own bench build and passes without it
+   * - RR-8
+     - Both revisions' mutation draws pass or miss their bar by one with the speed of the machine, since the
+       sign-off command's analysis of the busy-term mutant runs under a fixed CPU limit, so a ``tool:`` row can go
+       stale and CI's mutation steps can be refused for that alone. CI took about 27 minutes beside two whole
+       sign-offs, against the 20 it aims at.
+     - Minor
+     - Each row stands as the latest whole sign-off of its revision found it, and the README says how CI's
+       mutation step behaves. CI prints each step's time.
+     - The release run of ``runs/r23_release_1_1.rst`` and the CI run recorded there
+
 Known weaknesses
 ================
 
@@ -513,15 +595,16 @@ integration notes, and run r11 re-closed the base on them.
        input buffers far inside the block (``rx_valid``'s about 745 um from the west edge), which lengthens the
        port nets and brought antenna diodes onto them.
      - Minor
-     - None. The port budgets and the antenna rules are met in sign-off (runs r11 and r15).
-     - Sign-off's slack and antenna checks
+     - Fixed for release 1.1 (RR-1): the port registers are fixed at their pins.
+     - The floorplan check's port register rule
    * - 17
      - No final drop case regenerates the E-DPCCH in a pass whose first chip lies in the slot before its base slot
        while the DPCCH bits of the two slots differ, so a fault that takes the wrong slot's DPCCH bits for the
        half-symbol signs passes the bench. Found as survivor 31 of the final drop's mutation draw, which is drawn
        only when the busy-term mutant is set aside.
      - Moderate
-     - Open. The case ``edch_delays`` (commit ``160b038``) now has E-DPCCH in passes of both kinds with
-       different DPCCH bits in the two slots, and catches a copy whose every half-symbol takes the wrong slot,
-       but mutant 31 changes the sign of half-symbols 8 and 9 of the first slot only and still passes.
-     - ``runs/r17_release.rst``, ``runs/r19_edch_survivor31.rst``
+     - Fixed for release 1.1 (RR-7). The case ``edch_delays`` (commit ``160b038``) catches a copy whose every
+       half-symbol takes the wrong slot but not mutant 31, which changes the sign of half-symbols 8 and 9 of the
+       first slot only. The case ``edch_far_delays`` (commit ``2a947a9``) starts passes early enough in that slot
+       and fails with the mutant on.
+     - ``runs/r19_edch_survivor31.rst``, ``runs/r20_edch_survivor31_case.rst``

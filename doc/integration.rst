@@ -71,9 +71,8 @@ has over 7.5 ns at the slow corner in both. Both clocks must keep running while 
 
 Inside the block each clock has its own tree. The table gives the latency from the edge at the clock pin to the flops
 and to the SRAM clock pins, in ns and midway between early and late arrival, as the timing sessions of ``make views``
-report it on each revision's final layout with its extracted wires (``clock_tree_CORNER.txt`` beside the views, run
-r18). These
-sessions apply no derate and take an ideal edge at the clock pin, as the Liberty views do, whose clock-tree arcs give
+report it on each revision's final layout with its extracted wires (``clock_tree_CORNER.txt`` beside the views,
+release 1.1, run r23). These sessions apply no derate and take an ideal edge at the clock pin, as the Liberty views do, whose clock-tree arcs give
 the same spread. The SRAM clock pins are fed ahead of the flops on purpose, to buy read setup and input hold at the
 macros (specification, SRAM timing). They take no part in the port timing.
 
@@ -81,20 +80,20 @@ macros (specification, SRAM timing). They take no part in the port timing.
 Clock       Corner  Flops, base            Flops, final drop      SRAMs, base    SRAMs, final drop
                     mean (min to max)      mean (min to max)      min to max     min to max
 =========== ======= ====================== ====================== ============== =================
-``clk``     slow    1.532 (1.457 to 1.626) 1.613 (1.537 to 1.675) 0.554 to 0.603 0.545 to 0.679
-``clk``     typical 1.009 (0.957 to 1.063) 1.052 (1.008 to 1.087) 0.384 to 0.437 0.378 to 0.503
-``clk``     fast    0.706 (0.673 to 0.752) 0.729 (0.706 to 0.759) 0.289 to 0.339 0.283 to 0.399
-``axi_clk`` slow    1.754 (1.752 to 1.758) 1.785 (1.781 to 1.789) none           none
-``axi_clk`` typical 1.104 (1.103 to 1.107) 1.124 (1.121 to 1.126) none           none
-``axi_clk`` fast    0.757 (0.756 to 0.760) 0.769 (0.768 to 0.770) none           none
+``clk``     slow    1.648 (1.571 to 1.705) 1.624 (1.555 to 1.684) 0.529 to 0.594 0.533 to 0.605
+``clk``     typical 1.079 (1.026 to 1.118) 1.063 (1.014 to 1.101) 0.362 to 0.429 0.364 to 0.437
+``clk``     fast    0.750 (0.718 to 0.788) 0.737 (0.710 to 0.771) 0.267 to 0.331 0.268 to 0.338
+``axi_clk`` slow    1.905 (1.899 to 1.911) 1.880 (1.877 to 1.882) none           none
+``axi_clk`` typical 1.198 (1.195 to 1.201) 1.182 (1.180 to 1.184) none           none
+``axi_clk`` fast    0.819 (0.818 to 0.821) 0.808 (0.807 to 0.810) none           none
 =========== ======= ====================== ====================== ============== =================
 
 The block's own constraints time the trees with the 0.95 and 1.05 derates and a driven clock pin, so the flow's
-report on the same layouts reads about 0.07 ns more at the slow corner (mean 1.598 ns for ``clk`` in the base), and
-sign-off's own extraction puts the mean of ``clk`` at 1.739 ns (run r11) and 1.796 ns (run r15) at the slow corner.
-Sign-off counts the port budgets from its own figures. The final drop's trees are 0.02 to 0.08 ns longer than the
-base's, since its core clock drives 404 more flops, so a chip that balances to one revision has that much less margin
-with the other.
+report and sign-off's own extraction read somewhat more at the slow corner, and sign-off counts the port budgets from
+its own figures. In release 1.1 the two revisions' trees differ by 0.03 ns at most, the final drop's being the
+shorter, so a chip that balances to one revision has that much less margin with the other. The AXI tree's delay
+buffers come in steps of about 0.25 ns, and its registers take the edge 0.26 ns after the core registers' mean at
+the slow corner (0.07 ns at the fast corner), which the transfers between the domains have room for.
 
 In scan shift the tester drives both clock ports with its one 40 ns (25 MHz) clock. The shift constraints declare
 ``axi_clk`` as ``clk`` divided by one, so the two pins again take the same edge.
@@ -171,6 +170,10 @@ mean, within 0.081 ns on ``clk`` and 0.005 ns on ``axi_clk`` at the slow corner 
 ``clk`` in run r15. The simplest way to use the budgets is to balance the block's registers with the chip's own. The
 chip's tree then reaches the block's clock pins earlier than its own flops by the block's insertion delay, and the
 budgets count from the chip's own clock edge.
+
+Inside the block each functional port meets its first register within 150 um of the pin, through the pin buffer
+(and, for the bus inputs, the slave's capture and handshake gates), so the block's share of each port path is short
+and alike across an interface. The Liberty views give each port's setup and clock-to-output against the clock pin.
 
 Every minimum is 0.0 ns, so data at an input pin must not change before the edge reaches the block's registers. The
 figures are in ns. Every input, clocks and resets included, is taken as driven by an ``sg13g2_buf_4``, and every
@@ -291,9 +294,10 @@ Antennas at the ports
 The flow repairs antennas after global routing and timing repair. It inserts ``sg13g2_antennanp`` diodes wherever a
 net breaks the kit's ratio with a 30% margin, routes again, and checks the nets after global routing and once more on
 the detail-routed layout with its fill. Both builds end with no antenna violation in the flow's own check, and
-sign-off's antenna check finds no net that breaks a rule in runs r11 and r15. The repair placed 27 diodes in each
-revision, all on input nets between the pin and its input buffer, but not on the same nets in the two revisions
-(``rx_frame_start`` and ``s_axi_wdata[13]`` have one only in the base, ``tap_commit`` only in the final drop).
+sign-off's antenna check finds no net that breaks a rule. In release 1.0 the repair placed 27 diodes in each
+revision, all on long input nets between the pin and a register far inside. With the port registers at their pins
+(specification, Port registers) the port nets are short, and release 1.1 has one diode in the base, on an internal
+net, and none in the final drop (run r23).
 
 The block's LEF abstract carries the antenna figures of every signal pin, as the layout tool computes them on the
 routed block: the partial metal and cut areas of the wires inside, the gate area behind each input
@@ -359,7 +363,9 @@ File                           Content
 ``quinag_pic.lef``             Abstract in the die's frame: outline, signal pins on Metal2 and Metal3, the
                                TopMetal1 supply straps as pins, antenna figures, and obstructions on Metal1 to
                                TopMetal1 that leave the supply straps open from above and TopMetal2 free
-``quinag_pic.v``               Final netlist with the scan chains, the clock trees and the repair cells
+``quinag_pic.v``               Final netlist with the scan chains, the clock trees, the repair cells and the 316
+                               spare cells (``spare_*``, inputs tied, outputs open), which the chip's tools must
+                               keep
 ``quinag_pic_CORNER.lib``      Timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                                (1.32 V, -40 C) corners, functional mode, library ``quinag_pic_REVISION_CORNER``
 ``quinag_pic_CORNER.spef``     Parasitics of the routed wires

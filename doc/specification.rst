@@ -1314,25 +1314,28 @@ Metal5      2.4                    0.6       0.42 um around the layer's shapes
 TopMetal1   7.0                    3.0       3 um around the supply straps
 =========== ====================== ========= =====================================================================
 
-No device layer may lie over a cell, so Activ fill goes only where there is none: in the die margin, the macros'
+Squares that two neighbouring free polygons place corner to corner closer than the space rule are dropped in pairs,
+since each polygon takes its own pattern origin. No device layer may lie over a cell, so Activ fill goes only where
+there is none: in the die margin, the macros'
 halos and the gaps between SRAMs. The metals are filled wherever they are free, between the rails of filler cells
 too, and the smaller squares take what the larger ones leave. An SRAM's outline is a keep-out only on the layers
 that it draws (Activ to Metal4), so Metal5 and TopMetal1 are filled over the SRAMs, between the macro straps. All
 fill stays 1 um inside the die. GatPoly needs no fill, and nothing is put on TopMetal2, which belongs to the chip.
 The fill is not in the extracted parasitics, but no fill shape comes closer than 0.42 um to a wire.
 
-On the base layout the fill brings the layers to these densities over the die:
+The kit's density deck measured these densities over the die on the base, without fill on the layout of release
+1.0 and with fill on that of release 1.1 (``runs/r22_density.rst``, ``runs/r23_release_1_1.rst``):
 
 =========== ============= ============== ===============================
 Layer       Without fill  With fill      Kit's global range
 =========== ============= ============== ===============================
-Activ       33.96%        36.33%         35 to 55%
-GatPoly     18.96%        18.96%         15% or more
-Metal1      32.63%        41.14%         35 to 60%
-Metal2      28.83%        36.73%         35 to 60%
-Metal3      32.98%        39.61%         35 to 60%
-Metal4      33.35%        45.32%         35 to 60%
-Metal5      16.23%        47.10%         35 to 60%
+Activ       33.96%        36.38%         35 to 55%
+GatPoly     18.96%        18.91%         15% or more
+Metal1      32.63%        41.09%         35 to 60%
+Metal2      28.83%        36.64%         35 to 60%
+Metal3      32.98%        39.63%         35 to 60%
+Metal4      33.35%        45.26%         35 to 60%
+Metal5      16.23%        47.24%         35 to 60%
 TopMetal1   5.69%         43.04%         25 to 70%
 TopMetal2   0%            0%             25 to 70%
 =========== ============= ============== ===============================
