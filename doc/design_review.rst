@@ -410,8 +410,9 @@ locked limits. Its findings were fixed for release 1.1, in the order of the rows
        stale and CI's mutation steps can be refused for that alone. CI took about 27 minutes beside two whole
        sign-offs, against the 20 it aims at.
      - Minor
-     - Each row stands as the latest whole sign-off of its revision found it, and the README says how CI's
-       mutation step behaves. CI prints each step's time.
+     - Both rows stand for the 25 of 30 that CI met most often (the runs of release 1.1 met 25 and 26 in both
+       revisions), and the README says how CI's mutation step behaves and why. CI prints each step's time. Open,
+       with a ``tool:`` reason.
      - The release run of ``runs/r23_release_1_1.rst`` and the CI run recorded there
 
 Known weaknesses

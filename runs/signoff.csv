@@ -1,19 +1,19 @@
 name,figure,value
 quinag_pic,bench_latency_samples,10240
 quinag_pic,bench_slot_cycles,48109
-quinag_pic,cell_area_um2,631021
+quinag_pic,cell_area_um2,640044
 quinag_pic,core_area_um2,3.40151e+06
 quinag_pic,die_area_um2,3.48079e+06
 quinag_pic,excepted_endpoints,2848
 quinag_pic,exceptions,8
-quinag_pic,hold_slack_ns,0.062506
+quinag_pic,hold_slack_ns,0.060524
 quinag_pic,max_delays_ns,25
 quinag_pic,period_ns,11.111
-quinag_pic,power_mw,43.0278
-quinag_pic,setup_slack_ns,1.5362
+quinag_pic,power_mw,43.8477
+quinag_pic,setup_slack_ns,1.73329
 quinag_pic,synth_cells,30991
 quinag_pic,timed_endpoints,25678
-quinag_pic,wire_length_um,2.31682e+06
+quinag_pic,wire_length_um,2.41203e+06
 quinag_pic_edch,bench_latency_samples,10240
 quinag_pic_edch,bench_slot_cycles,48109
 quinag_pic_edch,cell_area_um2,696167
