@@ -81,7 +81,8 @@ recorded (run r23)               ``make gds``                          markers o
                                                                        M5Fil.b among the extra rules; lvs clean
 release run of each revision     the same GDS of each revision         density clean but TM2.c; the release leaves
 (run r23)                                                              out the extra rules
-``build/drc_fix``, drc           base GDS filled by ``50a7147``        @FIXDRC_ROW
+``build/drc_fix``, drc           base GDS filled by ``50a7147``        OPEN: every rule passes, main, extra and
+                                                                       density, but TM2.c (78 min)
 ================================ ===================================== ============================================
 
 Runs on filled copies that were started by hand before ``make gds`` had the fill step (``build/dens_fill*``,

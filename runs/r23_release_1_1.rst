@@ -12,11 +12,11 @@ they ran, which restores the final drop's mutation row and changes no other file
    ``mutants``. It wrote the base's 15 figures to ``runs/signoff.csv``.
 2. The final drop's recorded run was killed by the kernel for want of memory after 59 minutes, once its mutation
    check had finished (25 of 30 caught), because two release runs had been started beside the two recorded runs
-   (four sign-offs, about 47 GB). It was started again with ``--record``. That run passed every check it had reached when this
-   record was written (lock to rtl, 29 checks), the mutation check with 26 of 30 (the busy-term mutant set aside and
-   mutant 31 caught by ``edch_far_delays``), and was still in drc. The checkout had no final drop row in
-   ``signoff/pending`` when it started, so the check passed rather than leaving a row stale. The final drop's row of
-   ``runs/signoff.csv`` is still release 1.0's.
+   (four sign-offs, about 47 GB). It was started again with ``--record``. That run gave SIGNOFF FAIL, 29 passed, failed drc only: TM2.c
+   (open) and 108 filler space markers (M2Fil.b 75, M3Fil.b 26, M4Fil.b 7) of the fill before ``50a7147``. Its
+   mutation check caught 26 of 30 (the busy-term mutant set aside and mutant 31 caught by ``edch_far_delays``); the
+   checkout had no final drop row in ``signoff/pending`` when it started, so the check passed rather than leaving a
+   row stale. It wrote the final drop's figures to ``runs/signoff.csv``.
 3. ``signoff run --release`` of each configuration, in the same checkout, with ``--out build/release/NAME``. They
    started 68 minutes into ``make signoff``, before the recorded runs had written ``runs/signoff.csv``; the record
    check, which runs last, read the file as the recorded runs had left it by then (the base's, 17 of 17 figures within 2%; the final drop's still held release 1.0's row, and its record check failed
@@ -32,7 +32,7 @@ Results
 ========================== ============================================ ============================================
 Run                        Base                                         Final drop
 ========================== ============================================ ============================================
-Recorded whole sign-off    SIGNOFF FAIL, 27 passed, failed drc, open    29 checks passed, drc unfinished (2 above)
+Recorded whole sign-off    SIGNOFF FAIL, 27 passed, failed drc, open    SIGNOFF FAIL, 29 passed, failed drc (2 above)
                            mutants (25 of 30); 92 minutes beside the
                            other runs
 Own checks                 floorplan 10 of 10 on the placed DEF and 9   the same, 208 ports, farthest cell 111.2 um,
@@ -118,8 +118,9 @@ The kit's extra rules found the fill's squares too close to each other in 127 pl
 
 Each marker is two squares that meet corner to corner, about 0.3 um apart, where two neighbouring free polygons
 took their own pattern origins. Commit ``50a7147`` drops both squares of every such pair (186 squares on the base,
-none on Activ, Metal1 or TopMetal1). The base's drc on the refilled GDS (``signoff run --only drc``, its own ``--out``) had not finished
-when this was written, so the fix stands unjudged by the deck.
+none on Activ, Metal1 or TopMetal1). Sign-off's drc on the base's GDS refilled by that commit (``signoff run --only drc``, its own
+``--out``, 78 minutes) passed every rule, main, extra and density, but TM2.c, which stays open. The final drop's
+refilled GDS was not judged again.
 
 CI
 ==

@@ -16,16 +16,16 @@ quinag_pic,timed_endpoints,25678
 quinag_pic,wire_length_um,2.41203e+06
 quinag_pic_edch,bench_latency_samples,10240
 quinag_pic_edch,bench_slot_cycles,48109
-quinag_pic_edch,cell_area_um2,696167
+quinag_pic_edch,cell_area_um2,698798
 quinag_pic_edch,core_area_um2,3.40151e+06
 quinag_pic_edch,die_area_um2,3.48079e+06
 quinag_pic_edch,excepted_endpoints,2924
 quinag_pic_edch,exceptions,8
-quinag_pic_edch,hold_slack_ns,0.065146
+quinag_pic_edch,hold_slack_ns,0.062897
 quinag_pic_edch,max_delays_ns,25
 quinag_pic_edch,period_ns,11.111
-quinag_pic_edch,power_mw,45.1868
-quinag_pic_edch,setup_slack_ns,1.72373
+quinag_pic_edch,power_mw,45.2399
+quinag_pic_edch,setup_slack_ns,1.08654
 quinag_pic_edch,synth_cells,35280
 quinag_pic_edch,timed_endpoints,27370
-quinag_pic_edch,wire_length_um,2.60285e+06
+quinag_pic_edch,wire_length_um,2.61672e+06
