@@ -394,8 +394,10 @@ locked limits. Its findings were fixed for release 1.1, in the order of the rows
        (``flow/fill.py``). Every density rule of the block passes but TopMetal2's global minimum, which is the
        chip's (``signoff/pending``). The first fill broke the kit's filler space rules where squares of neighbouring
        free polygons met corner to corner (127 markers in the base's release run); the fill step now drops every
-       such pair (commit ``50a7147``).
-     - Sign-off's ``drc`` check with ``[decks] density = true``, ``runs/r22_density.rst``, ``runs/r23_release_1_1.rst``
+       such pair (commit ``50a7147``). Both revisions' refilled GDS files pass every rule of the main, extra and
+       density decks but TM2.c.
+     - Sign-off's ``drc`` check with ``[decks] density = true``, ``runs/r22_density.rst``, ``runs/r23_release_1_1.rst``,
+       ``runs/r24_release_1_1_rerun.rst``
    * - RR-7
      - Mutant 31 of the final drop's draw, a wrong-slot select of the E-DPCCH half-signs, passed the bench (known
        weakness 17).
@@ -410,10 +412,10 @@ locked limits. Its findings were fixed for release 1.1, in the order of the rows
        stale and CI's mutation steps can be refused for that alone. CI took about 27 minutes beside two whole
        sign-offs, against the 20 it aims at.
      - Minor
-     - Both rows stand for the 25 of 30 that CI met most often (the runs of release 1.1 met 25 and 26 in both
-       revisions), and the README says how CI's mutation step behaves and why. CI prints each step's time. Open,
-       with a ``tool:`` reason.
-     - The release run of ``runs/r23_release_1_1.rst`` and the CI run recorded there
+     - Each row stands as the latest whole sign-off of its revision found it: 25 of 30 in both recorded runs of
+       run r24. The README says how CI's mutation step behaves and why. CI prints each step's time (1,103 s in CI on
+       ``8f7a0da``). Open, with a ``tool:`` reason: patience 3 and 6 give the analysis the same limit.
+     - ``runs/r23_release_1_1.rst``, ``runs/r24_release_1_1_rerun.rst`` and the CI runs recorded there
 
 Known weaknesses
 ================

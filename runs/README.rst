@@ -33,9 +33,10 @@ r20 ``2a947a9`` final drop case (RTL)   n/a      n/a      n/a       n/a      n/a
 r21 ``281de17`` layout, both revisions  n/a      n/a      n/a       0%       0      see record `r21 <r21_layout_procs.rst>`_
 r22 ``dce37bf`` density deck, base      n/a      n/a      n/a       n/a      36     n/a        `r22 <r22_density.rst>`_
 r23 ``a46c427`` release 1.1, both       +1.733   0.000    +0.061    0%       128    640,044    `r23 <r23_release_1_1.rst>`_
+r24 ``8f7a0da`` release 1.1 again, both +1.733   0.000    +0.061    0%       1      640,044    `r24 <r24_release_1_1_rerun.rst>`_
 === =========== ======================= ======== ======== ========= ======== ====== ========== =============================
 
-The r17 and r23 rows give the base's figures; the final drop's in r17 equal r15's, and r23 gives both. For r22 and r23 the DRC column counts the kit's deck markers (density and filler space). r06 is the placement of the arrangement
+The r17, r23 and r24 rows give the base's figures; the final drop's in r17 equal r15's, and r23 and r24 give both. For r22 to r24 the DRC column counts the kit's deck markers (density and filler space). r06 is the placement of the arrangement
 that r04 and r05 routed, from a clean clone, with the same settings as CI: worst setup slack on ``clk`` +0.798 ns and
 on ``axi_clk`` +7.613 ns, ideal clocks, 49.26% utilization. The DRC column gives router markers: the flow's count for
 r04 and r05, and sign-off's router check for r07.
