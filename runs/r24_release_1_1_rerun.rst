@@ -10,7 +10,8 @@ so design, flow, constraints and sign-off inputs are those of release 1.1.
 
 1. ``make signoff`` synthesized both revisions, laid them out to GDS, ran the two whole sign-offs side by side with
    ``--record`` (``-j 8`` each) and then the project's own checks of each. It exited 0 after 89 minutes.
-2. Once it had ended, ``signoff run --release`` of each configuration, side by side, each with its own ``--out``.
+2. Once it had ended, ``signoff run --release`` of each configuration, side by side, each with its own ``--out``,
+   beside a CI run (``.ci/run`` on a clean clone of ``a458432``, which adds this record, empty HOME, ``CI=true``).
 
 The final DEFs are byte for byte those of r23 (SHA-256 ``0a2e3c1e...`` base, ``e0740577...`` final drop). The GDS
 files differ from r23's only by the fill of ``50a7147``.
@@ -32,7 +33,9 @@ Own checks                 floorplan 10 of 10 on the placed DEF and 9   the same
                            8 of 8; scan shift 8 chains in 879 shifts
                            and the broken chain found; feed points
                            (VDD 306, VSS 280)
-``signoff run --release``  RELEASE_BASE                                 RELEASE_EDCH
+``signoff run --release``  SIGNOFF FAIL, 28 passed; failed mutants      SIGNOFF FAIL, 29 passed; failed mutants
+                           (25 of 30) and drc (TM2.c); record 17 of     (25 of 30) and drc (TM2.c); record 17 of
+                           17 figures; 68 minutes                       17 figures; 69 minutes
 ``make signoff`` exit      0
 ========================== ============================================ ============================================
 
@@ -74,6 +77,16 @@ Coverage, lines and branches         98.2%, 97.0%          98.3%, 97.0%
 Mutants, general and control         25 of 30, 19 of 20    25 of 30, 19 of 20
 Router markers, DRC markers          0, 1 (TM2.c)          0, 1 (TM2.c)
 ==================================== ===================== =====================
+
+At the release bars nothing may be open, so both release runs fail on the two items that ``signoff/pending`` lists,
+and on nothing else. The final drop's record check now passes too: in r23 it had read release 1.0's row.
+
+CI
+==
+
+The CI run on ``a458432`` passed 17 of 17 steps; both mutation steps were open at 25 of 30. Beside the two release
+runs it took 21 minutes (the mutation checks 314 and 317 s, the bench runs with the unit checks 114 and
+197 s).
 
 The mutation rows
 =================
