@@ -412,10 +412,13 @@ locked limits. Its findings were fixed for release 1.1, in the order of the rows
        stale and CI's mutation steps can be refused for that alone. CI took about 27 minutes beside two whole
        sign-offs, against the 20 it aims at.
      - Minor
-     - Each row stands as the latest whole sign-off of its revision found it: 25 of 30 in both recorded runs of
-       run r24. The README says how CI's mutation step behaves and why. CI prints each step's time (1,103 s in CI on
-       ``8f7a0da``). Open, with a ``tool:`` reason: patience 3 and 6 give the analysis the same limit.
-     - ``runs/r23_release_1_1.rst``, ``runs/r24_release_1_1_rerun.rst`` and the CI runs recorded there
+     - Each row stands as the recorded whole sign-offs of run r24 found it: 25 of 30 in both. The analysis needs 8
+       to 20 s of processor time against its 14 s limit, by the processor it lands on, and 14 check runs finished
+       it in 6 (base) and 5 (final drop), so CI runs a failed ``ci-signoff`` step again, up to four attempts. The
+       README says how CI's mutation step behaves and why. CI prints each step's time (1,103 s in CI on
+       ``8f7a0da``). Open, with a ``tool:`` reason: patience 1, 3 and 6 give the analysis the same limit.
+     - ``runs/r23_release_1_1.rst``, ``runs/r24_release_1_1_rerun.rst``, ``runs/r25_mutation_analysis.rst`` and
+       the CI runs recorded there
 
 Known weaknesses
 ================

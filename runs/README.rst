@@ -34,6 +34,7 @@ r21 ``281de17`` layout, both revisions  n/a      n/a      n/a       0%       0  
 r22 ``dce37bf`` density deck, base      n/a      n/a      n/a       n/a      36     n/a        `r22 <r22_density.rst>`_
 r23 ``a46c427`` release 1.1, both       +1.733   0.000    +0.061    0%       128    640,044    `r23 <r23_release_1_1.rst>`_
 r24 ``8f7a0da`` release 1.1 again, both +1.733   0.000    +0.061    0%       1      640,044    `r24 <r24_release_1_1_rerun.rst>`_
+r25 ``c64ff4c`` mutation checks (RTL)   n/a      n/a      n/a       n/a      n/a    n/a        `r25 <r25_mutation_analysis.rst>`_
 === =========== ======================= ======== ======== ========= ======== ====== ========== =============================
 
 The r17, r23 and r24 rows give the base's figures; the final drop's in r17 equal r15's, and r23 and r24 give both. For r22 to r24 the DRC column counts the kit's deck markers (density and filler space). r06 is the placement of the arrangement
