@@ -69,6 +69,17 @@ log.
 
 A whole sign-off in which an analysis finishes still fails on its stale row. The README says so.
 
+CI on a clean clone of ``5253dbf`` (empty HOME, ``CI=true``, alone on the machine) passed 17 of 17 steps in 1,343 s.
+The base's ``ci-signoff`` failed its first attempt on the stale row and passed its second, open at 25 of 30::
+
+    FAIL  mutants      2 of 3 items passed, 223 s
+            fail pending/all: nothing fails under the pending row quinag_pic:mutants:all: remove the row
+    ==== ci-signoff failed on attempt 1 of 4, run again
+    OPEN  mutants      1 of 2 items passed, 211 s
+    ==== ci-signoff took 440 s
+
+The final drop's passed at its first attempt, open at 25 of 30.
+
 Not done
 ========
 
