@@ -303,7 +303,8 @@ CI_PENDABLE := fourstate
 # The sign-off command's mutation verdict on one commit changes from run to run with the processor's speed
 # (runs/r25_mutation_analysis.rst). When its analysis sets the busy-term mutant aside, the draw passes and the
 # row in signoff/pending fails the step as stale. So a failed ci-signoff is run again, up to CI_ATTEMPTS times in
-# all. A failure with any lasting cause fails every attempt.
+# all, while that revision's mutation row stands. A failure with any lasting cause fails every attempt. Without
+# the row a repeat could turn a miss into a pass, so the step then has one attempt.
 CI_REPEATED := ci-signoff
 CI_ATTEMPTS := 4
 
@@ -318,7 +319,9 @@ ci:
 	  esac;; esac; \
 	  listed=no; \
 	  case " $(CI_PENDABLE) " in *" $$step "*) grep -q "^$$step[[:space:]]" signoff/pending 2> /dev/null && listed=yes;; esac; \
-	  attempts=1; case " $(CI_REPEATED) " in *" $$target "*) attempts=$(CI_ATTEMPTS);; esac; \
+	  attempts=1; name=quinag_pic; [ $$revision = base ] || name=quinag_pic_$$revision; \
+	  case " $(CI_REPEATED) " in *" $$target "*) \
+	    grep -q "^$$name:mutants:" signoff/pending 2> /dev/null && attempts=$(CI_ATTEMPTS);; esac; \
 	  result=fail; \
 	  for attempt in $$(seq $$attempts); do \
 	    if $(MAKE) --no-print-directory REVISION=$$revision $$target; then result=pass; break; fi; \

@@ -60,7 +60,7 @@ Decision
 ========
 
 The rows stay as the recorded whole sign-offs of run r24 found them (25 of 30 in both revisions), and CI runs a
-failed ``ci-signoff`` step again, up to four attempts in all. With a row in place the step fails only when the
+failed ``ci-signoff`` step again, up to four attempts in all, while the revision's mutation row stands. With a row in place the step fails only when the
 analysis finishes, which makes the draw pass and the row stale, or for a lasting cause, which fails every attempt.
 At the rates of the 14 check runs, four attempts in a row with the analysis finished come in about 3% of CI runs
 for the base (6 of 14, to the fourth power) and 2% for the final drop. CI's own two runs finished the base's
@@ -79,6 +79,11 @@ The base's ``ci-signoff`` failed its first attempt on the stale row and passed i
     ==== ci-signoff took 440 s
 
 The final drop's passed at its first attempt, open at 25 of 30.
+
+The repeat stands only while the revision's mutation row does, since without the row a repeat could turn a miss
+into a pass. Both cases were seen with ``CI_REPEATED`` pointed at a target that does not exist: with both rows in
+place each revision's step failed all four attempts and CI failed, and with the base's row taken out of a copy of
+``signoff/pending`` the base's step had one attempt and the final drop's four.
 
 Not done
 ========
