@@ -80,6 +80,9 @@ The base's ``ci-signoff`` failed its first attempt on the stale row and passed i
 
 The final drop's passed at its first attempt, open at 25 of 30.
 
+CI on a clean clone of ``c8acca0``, which adds the condition below, passed 17 of 17 in 1,243 s with every step at
+its first attempt (both mutation steps open at 25 of 30).
+
 The repeat stands only while the revision's mutation row does, since without the row a repeat could turn a miss
 into a pass. Both cases were seen with ``CI_REPEATED`` pointed at a target that does not exist: with both rows in
 place each revision's step failed all four attempts and CI failed, and with the base's row taken out of a copy of
