@@ -144,7 +144,8 @@ These answer during a core reset.
 Address   Name             Access Fields
 ========= ================ ====== ==============================================================================
 ``0x000`` ``ID``           RO     ``0x51504943``
-``0x004`` ``PARAMETERS``   RO     [3:0] ``LANES``, [11:4] ``USERS``, [12] revision (0 base, 1 final drop)
+``0x004`` ``PARAMETERS``   RO     [3:0] ``LANES``, [11:4] ``USERS``, [12] revision (0 base, 1 final drop),
+                                  [15:13] metal revision (0 release 1.1, 1 metal revision 1)
 ``0x008`` ``STATUS``       RO     [0] ``CORE_RESET``: the core is in reset
 ``0x00C`` ``IRQ_STATUS``   W1C    Sticky events, bits below
 ``0x010`` ``IRQ_ENABLE``   RW     Enables for the ``IRQ_STATUS`` bits, reset 0
@@ -187,6 +188,8 @@ Address   Name                  Access Fields
 ``0x120`` ``SLOT_CYCLES_MAX``   RW     [16:0] largest ``SLOT_CYCLES`` since reset; a write clears it
 ``0x124`` ``EDCH_VALID0``       RO     Final drop only. Bit ``u``: user ``u``'s E-DCH valid flag (users 0 to 31)
 ``0x128`` ``EDCH_VALID1``       RO     Final drop only. The same for users 32 and up
+``0x12C`` ``CONTROL``           RW     Metal revision 1 only. [0] ``CANCEL_OFF``: slots committed with it set are not
+                                       cleaned; bits 31 to 1 read 0
 ``0x200`` ``PILOT0`` to         RW     ``PILOTs`` at ``0x200 + 4 s``, slot number ``s`` from 0 to 14:
 ``0x238`` ``PILOT14``                  byte ``F`` holds the pilot bits of slot format ``F``, bit ``b`` for pilot
                                        symbol ``b``
@@ -198,7 +201,7 @@ to                                     ``w`` of user ``u``
 A write to ``USER_ENABLE*`` takes effect at the next commit, when the sequencer samples the bits. Clearing a user's
 enable also clears its state-valid bit, and setting it leaves the bit clear, so the user is cleaned from its next frame
 start. In the final drop the commit that disables a user also clears its E-DCH valid flag. The base answers
-``0x124`` and ``0x128`` with SLVERR, as every address that it does not list. The user table window covers all 256
+``0x124`` and ``0x128`` with SLVERR, as every address that it does not list. Release 1.1's layouts answer ``0x12C`` with SLVERR too. The user table window covers all 256
 words of the SRAM, users above ``USERS`` included.
 
 Where requests meet
@@ -212,6 +215,12 @@ Where requests meet
   reads the flag and the record at the same instant, so it uses one whole decision or none. A write presented at
   least three cycles before a pass starts is seen by it, one presented more than 17 cycles after the pass started is
   not, and in between either outcome is allowed.
+* ``CANCEL_OFF`` is sampled with the enable bits at each commit, and the committed slot keeps it to its end: neither
+  window of a slot committed with it set is cleaned, but every pass runs, so states, state-valid bits, ``STEP``,
+  ``SPREAD``, ``SLOT_DONE`` and ``SLOT_CYCLES`` behave as with cleaning. A commit whose ``tap_commit`` is sampled after
+  a ``CONTROL`` write's ``s_axi_bvalid`` has risen sees the written value, and one sampled before the write's
+  ``s_axi_awready`` rises sees the old value; in between either outcome is allowed. An early commit, or a commit in
+  the completing cycle, samples the bit for the next slot and changes nothing in the slot before it.
 * Software writes words 2 and 3 of a user only while the user is disabled. The block writes them in every pass, so a
   write to an enabled user's states may be overwritten.
 * The pilot table is read while chips are made. Software changes it only while no user is enabled; otherwise a pass

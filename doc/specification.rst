@@ -751,6 +751,90 @@ SRAM 1 and bank 1 (313.9 um wide, about 0.197 mm2). At 0.205 mm2 the combiner no
 placer's uniform density, which rises from 0.64 to about 0.71 with the 10% more cell area, so it spreads into the
 south tier of the centre channel. The first global placement of the final drop judges this with the density map.
 
+Metal revision 1: cancellation off
+==================================
+
+Link-level tests compare the receiver with and without interference cancellation on the same traffic, slot by slot.
+Disabling every user stops the cleaning, but it also clears every state-valid bit, so cleaning comes back only at each
+user's next frame start, up to 15 slots later. Metal revision 1 therefore adds a core-domain register ``CONTROL`` at
+``0x12C`` whose bit 0, ``CANCEL_OFF``, turns the cleaning of whole slots off while everything else runs on. Both
+revisions take the change, in the metal layers alone (section "Metal revision 1 layout change"), and ``PARAMETERS``
+bits 15 to 13, the metal revision, read 1 on the changed layouts and 0 on release 1.1's. Everything in the sections
+above holds unless this section says otherwise.
+
+A cancelled slot
+----------------
+
+``CANCEL_OFF`` is sampled together with the enable bits when a slot is committed, and the slot keeps that sampled bit
+to its end. A slot committed with the bit set runs exactly as a slot with the same users enabled, step for step and
+pass for pass, so every user's long-code states, saved states and state-valid bits advance as in a cleaned slot, and
+``STEP`` and ``SPREAD`` are raised as usual. Neither of its windows is cleaned, so every sample of the slot leaves the
+block as it was received. In the sequencer each window decides when it starts, where it loads its has-user flag: the
+flag is the OR of the sampled enable bits with the sampled ``CANCEL_OFF`` clear. A cancelled window therefore takes
+the existing path of a window without an enabled user after its passes:
+
+1. The commit samples the enable bits and ``CANCEL_OFF``, and the cycle counter starts.
+2. Window 0: each enabled user makes its step and its pass. No cleaning follows.
+3. The sequencer waits until 20,000 cycles after the end of the slot, if that has not passed.
+4. Window 1: each enabled user makes its pass. The slot ends when the accumulator has taken the last pass: the count
+   goes to ``SLOT_CYCLES`` and ``SLOT_DONE`` is set.
+
+A cancelled slot is never late, since nothing is written back. A slot committed with the bit clear is cleaned as
+before, so cleaning comes back in the very next slot with no wait for frame starts. In the final drop the E-DCH valid
+flags and records behave in a cancelled slot exactly as in a cleaned one, because they follow the passes and the
+commits, not the cleaning. With no user enabled the bit changes nothing.
+
+Commits, abandons and resets
+----------------------------
+
+The bit belongs to the commit that sampled it, so a later commit never changes the windows of an earlier slot:
+
+* An early commit for slot ``k + 1`` samples the bit for slot ``k + 1``. Slot ``k`` stops as described in "Late and
+  abandoned slots", and a window of slot ``k`` that has finished its passes is cleaned or not by the bit that slot
+  ``k`` sampled. That holds for a commit in any cycle of the window's drain, with the bit changed between the two
+  commits, because the window loaded its has-user flag when it started.
+* A commit in the completing cycle of slot ``k`` samples the bit for slot ``k + 1``, which starts from
+  ``SLOT_FINISH``. Slot ``k`` is complete and unaffected.
+* An abandoned slot is abandoned as before whatever its bit: it sets ``ABANDONED``, counts in ``ABANDON_COUNT`` and
+  clears every state-valid bit.
+* A commit that is ignored (before the first slot end after a reset, or a second commit in one slot) samples nothing.
+  A commit for a slot that was not processed samples the bit like the enables, and nothing runs.
+* A core reset clears ``CONTROL`` and the sampled bit. An AXI reset leaves both as they are, and a ``CONTROL`` write
+  whose core capture came before the AXI reset takes effect in full ("Register transfers between the domains").
+
+A write and a commit
+--------------------
+
+A ``CONTROL`` write takes effect on the ``clk`` edge on which the core raises ``core_acknowledge`` (C1 + 1). The tap
+writer registers ``tap_commit`` on the edge that samples the pin high, and the sequencer samples ``CANCEL_OFF`` on the
+next edge. A commit whose pulse is sampled on the write's acknowledge edge or later therefore sees the new value, and
+one sampled before it sees the old value. At the ports, a commit whose ``tap_commit`` is sampled after the write's
+``s_axi_bvalid`` has risen sees the new value, and one sampled before the write's ``s_axi_awready`` rises sees the old
+value. In between, the outcome depends on the core handshake, and either is allowed.
+
+Registers
+---------
+
+``CONTROL`` (``0x12C``) is read-write and reset to 0 with the core. Bit 0 is ``CANCEL_OFF``, written when byte strobe
+0 is set. Bits 31 to 1 read 0 and ignore writes. Like every core-domain register it answers SLVERR with read data 0
+while the core is in reset. ``PARAMETERS`` [15:13] is the metal revision, a constant of the layout.
+
+The change
+----------
+
+========================= ===================================================================================
+Unit                      Change
+========================= ===================================================================================
+Register file             ``CONTROL`` flop with its write enable, decode of ``0x12C`` (known address, read data
+                          bit 0), output ``cancel_off``
+Slot sequencer            ``cancel_snapshot`` flop loaded with the enable snapshot, and the has-user flag of each
+                          window cleared when it is set
+AXI slave                 ``PARAMETERS`` [15:13] = 1
+========================= ===================================================================================
+
+The change costs two flops and a few tens of two-input gates, all taken from the spare cells of release 1.1. The RTL
+change is ``eco/mr1/rtl.patch``, applied after the final drop's own patch for that revision.
+
 Microarchitecture
 =================
 
