@@ -17,8 +17,28 @@ SOURCE_COPY := $(BUILD)/src
 BENCH_DIR := $(SOURCE_COPY)/tb
 SIGNOFF_CONFIG := signoff/quinag_pic_edch.toml
 BASE_FINAL_DB := build/flow/6_final.odb
+else ifeq ($(REVISION),mr1)
+BUILD := build/mr1
+DESIGN := eco/mr1/design.json
+SOURCE_COPY := $(BUILD)/src
+BENCH_DIR := $(SOURCE_COPY)/tb
+SIGNOFF_CONFIG := signoff/quinag_pic_mr1.toml
+ECO_PATCH_DIRS := eco/mr1
+RELEASED := build/flow
+RELEASED_REVISION := base
+ECO_NETS := eco/mr1/nets_base.tcl
+else ifeq ($(REVISION),edch_mr1)
+BUILD := build/edch_mr1
+DESIGN := eco/mr1/design_edch.json
+SOURCE_COPY := $(BUILD)/src
+BENCH_DIR := $(SOURCE_COPY)/tb
+SIGNOFF_CONFIG := signoff/quinag_pic_edch_mr1.toml
+ECO_PATCH_DIRS := eco/edch eco/mr1
+RELEASED := build/edch/flow
+RELEASED_REVISION := edch
+ECO_NETS := eco/mr1/nets_edch.tcl
 else
-$(error REVISION is base or edch, not $(REVISION))
+$(error REVISION is base, edch, mr1 or edch_mr1, not $(REVISION))
 endif
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -75,6 +95,7 @@ FLOW_ENV := FLOW_TOP='$(TOP)' FLOW_DIR='$(FLOW_DIR)' FLOW_NETLIST='$(SYNTH_DIR)/
   FLOW_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' FLOW_LIBS_FAST='$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)' \
   FLOW_RCX='$(EXTRACTION_RULES)' FLOW_TOOL_SETUP='$(LAYOUT_SETUP)' FLOW_TOOL_PROCS='$(LAYOUT_PROCS)' \
   FLOW_BASE_DB='$(BASE_FINAL_DB)' FLOW_BASE_FLOORPLAN='$(FLOW_DIR)/base_floorplan.def'
+FLOW_ENV += $(if $(RELEASED),ECO_NETS='$(ECO_NETS)' RELEASED_DIR='$(RELEASED)')
 
 .PHONY: all synth counts floorplan gpl place cts grt route eco gds final layout equiv picture clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -94,7 +115,8 @@ endef
 
 # The final drop's sources: a copy of rtl/ and tb/ with the patches applied
 ifdef SOURCE_COPY
-ECO_PATCHES := $(sort $(wildcard eco/edch/*.patch))
+ECO_PATCH_DIRS ?= eco/edch
+ECO_PATCHES := $(foreach dir,$(ECO_PATCH_DIRS),$(sort $(wildcard $(dir)/*.patch)))
 $(eval $(call stamp,sources,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES),))
 
 $(SOURCE_COPY)/applied: $(STAMPS)/sources.sha
@@ -163,6 +185,10 @@ $(eval $(call stamp,eco,$(ECO_INPUTS),))
 
 GDS_INPUTS := $(FLOW_DIR)/6_final.def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) \
   flow/gds.py flow/fill.py
+ifdef RELEASED
+GDS_INPUTS := $(FLOW_DIR)/6_final.def $(RELEASED)/6_final.gds $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) \
+  $(CELL_GDS) $(SRAM_GDS) flow/gds.py flow/fill_eco.py
+endif
 $(eval $(call stamp,gds,$(GDS_INPUTS),))
 
 PICTURE_INPUTS := $(FLOW_DIR)/3_detail_place.def flow/picture.tcl
@@ -233,6 +259,7 @@ route: $(FLOW_DIR)/5_3_fill.odb
 $(FLOW_DIR)/5_3_fill.odb: $(STAMPS)/route.sha
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/logs/5_2_detail_route.log)
 
+ifndef RELEASED
 # ECO on the routed database: hold at the fast corner alone, then setup and slew repair, the changed
 # nets routed again, fill, and the final database, DEF and netlist
 eco: $(FLOW_DIR)/6_final.odb
@@ -253,6 +280,46 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
 	$(PINNED) $(GDS_TOOL) -b -r flow/fill.py -rd gds_file=$(FLOW_DIR)/6_merged.gds -rd filled_file=$@ \
 	  > $(FLOW_DIR)/logs/6_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/6_fill.log; exit 1; }
+else
+# Metal revision 1 on the released routed database: spare cells wired in and pins moved (flow/mr1_eco.tcl), the
+# touched nets routed on Metal1 to Metal3 in a scratch session with every other wire held (flow/mr1_route.tcl),
+# the routes spliced into the DEF, and the final database with its checks and timing (flow/mr1_final.tcl)
+$(eval $(call stamp,eco_netlist,$(RELEASED)/6_final.odb $(RELEASED)/reports/scan_chains.tsv $(KIT_VIEWS) \
+  flow/settings.tcl $(LAYOUT_PROCS) flow/spares.tcl flow/mr1_eco.tcl $(ECO_NETS),))
+$(eval $(call stamp,eco_route,$(FLOW_DIR)/6_1_eco_netlist.def $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) \
+  flow/mr1_route.tcl,))
+$(eval $(call stamp,eco_final,$(FLOW_DIR)/6_1_eco_netlist.def $(FLOW_DIR)/6_2_eco_routes.def scripts/splice_routes.py \
+  $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) flow/mr1_final.tcl flow/corner_report.tcl,))
+
+$(RELEASED)/6_final.odb $(RELEASED)/6_final.gds $(RELEASED)/reports/scan_chains.tsv: FORCE
+	$(MAKE) --no-print-directory REVISION=$(RELEASED_REVISION) gds
+
+eco: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_1_eco_netlist.def: $(STAMPS)/eco_netlist.sha
+	$(call layout,flow/mr1_eco.tcl,$(FLOW_DIR)/logs/6_1_eco_netlist.log)
+
+$(FLOW_DIR)/6_2_eco_routes.def: $(STAMPS)/eco_route.sha
+	$(call layout,flow/mr1_route.tcl,$(FLOW_DIR)/logs/6_2_eco_route.log)
+
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/eco_final.sha
+	python3 scripts/splice_routes.py $(FLOW_DIR)/6_1_eco_netlist.def $(FLOW_DIR)/6_2_eco_routes.def \
+	  $(FLOW_DIR)/eco_nets.tsv $(FLOW_DIR)/6_2_spliced.def
+	$(call layout,flow/mr1_final.tcl,$(FLOW_DIR)/logs/6_3_final.log)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+# GDS: the changed DEF merged with the cell layouts, and the released fill less the squares that the new
+# wiring needs
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	$(call merge_gds,flow/gds.py,$(FLOW_DIR)/logs/6_gds.log,$(FLOW_DIR)/6_final.def,$(FLOW_DIR)/6_merged.gds,\
+	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
+	$(PINNED) $(GDS_TOOL) -b -r flow/fill_eco.py -rd released_file=$(RELEASED)/6_final.gds \
+	  -rd gds_file=$(FLOW_DIR)/6_merged.gds -rd filled_file=$@ \
+	  > $(FLOW_DIR)/logs/6_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/6_fill.log; exit 1; }
+endif
 
 # Routed layout picture
 final: $(REPORTS)/route.png
