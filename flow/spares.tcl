@@ -11,15 +11,15 @@ proc spare_is_free {inst} {
   return 1
 }
 
-# The free spare of a master nearest to a point in um, or an empty string
-proc nearest_spare {master x y} {
+# The free spare of a master nearest to a point in um, or an empty string; skip lists spares to pass over
+proc nearest_spare {master x y {skip {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set best ""
   set best_distance inf
   foreach inst [$block getInsts] {
     if {![string match ${::spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] ne $master} { continue }
-    if {![spare_is_free $inst]} { continue }
+    if {![spare_is_free $inst] || [lsearch -exact $skip [$inst getName]] >= 0} { continue }
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
     if {$distance < $best_distance} {
