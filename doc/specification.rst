@@ -1381,6 +1381,59 @@ of each kind to a cell of the final layout. The change then routes only the touc
 result with the released layout by a frozen comparison of the base layers (``keep = ["base_layers"]``), which lets
 only wires and vias change.
 
+Metal revision 1 layout change
+------------------------------
+
+Metal revision 1 (section "Metal revision 1: cancellation off") is made on each revision's release 1.1 routed
+database with the spare cells above, in the metal layers alone. No cell is added, removed, moved or resized, so the
+base layers, filler cells included, stay as released, and so do the pins, the pin order and the outline. The change
+routes on Metal1 to Metal3 and Via1 to Via2 only, so Metal4, Metal5, TopMetal1 and the vias between them stay too.
+Three scripts make it, and ``make REVISION=mr1 layout`` or ``make REVISION=edch_mr1 layout`` runs them:
+
+1. ``flow/mr1_eco.tcl`` reads the released database and builds the logic from the nearest free spares of each
+   kind. Its inputs are the registers' own outputs, found by their RTL names, and a buffered copy where an output
+   has no room under the fanout limit of 8. The D pins of ``core_error``, ``core_read_data[0]``,
+   ``window_has_user`` and ``s_axi_rdata[13]`` move by metal to the new logic. Each spare flop takes its clock from
+   the nearest ``clk`` tree leaf with fewer than eight loads, its reset from the nearest register with an
+   asynchronous reset, and its scan enable likewise. It joins the nearest ``clk`` chain link whose first flop's
+   output is wired on Metal1 to Metal3 alone, since that net loses the next flop's scan input and is routed again.
+   The script writes the spares that it used (``eco_spares.tsv``), the touched nets (``eco_nets.tsv``) and the new
+   chain order (``reports/scan_chains.tsv``).
+2. ``flow/mr1_route.tcl`` routes the touched nets in a scratch session from the DEF. The router rips up and
+   moves any net that it may touch, so every other net near the change becomes special wiring that it cannot move,
+   and the top routing layer is Metal3. New nets and nets that lost a pin are routed whole, and each of those must
+   have been wired on Metal1 to Metal3 alone. A net that gained pins keeps its wiring and gets one branch from the
+   new pins to its nearest old pin.
+3. ``scripts/splice_routes.py`` splices the routes into the DEF, and ``flow/mr1_final.tcl`` makes the final
+   database and runs the router's check, the wiring and antenna checks and the extracted timing.
+
+The GDS keeps the released fill except the squares that the new wiring needs (``flow/fill_eco.py``). The change
+uses these spares:
+
+======================== ======= ========= =========================================================
+Cell                     Base    Final     Use
+                                 drop
+======================== ======= ========= =========================================================
+``sg13g2_nand2_1``       10      10        Address decode, write enable, commit, has-user and read data
+``sg13g2_nor2_1``        11      11        Address and state decode, write enable, has-user flag
+``sg13g2_inv_2``         6       7         Polarity
+``sg13g2_mux2_1``        3       3         ``CONTROL`` load, sampled copy, read data bit 0
+``sg13g2_sdfrbpq_1``     2       2         ``CONTROL`` and the sampled copy
+======================== ======= ========= =========================================================
+
+The two flops lengthen two ``clk`` chains by one flop each. The chains then hold these flops (chain 0 is the
+``axi_clk`` chain):
+
+============ ===== ===== ===== ===== ===== ===== ===== =====
+Revision     0     1     2     3     4     5     6     7
+============ ===== ===== ===== ===== ===== ===== ===== =====
+Base         115   750   750   751   750   752   750   746
+Final drop   115   808   808   808   810   808   809   802
+============ ===== ===== ===== ===== ===== ===== ===== =====
+
+In the final drop the spare inverter ``spare_g17_inv_1`` is passed over, because released wiring shuts in its
+output pin (``eco/mr1/nets_edch.tcl``).
+
 Fill
 ----
 

@@ -122,6 +122,7 @@ def main():
 
     replacements = []
     added = 0
+    length = {"branch": 0, "new": 0, "old": 0}
     for name, routing in touched.items():
         if name not in statements or name not in routed:
             sys.exit(f"splice: net {name} is missing from a DEF")
@@ -138,6 +139,9 @@ def main():
         else:
             sys.exit(f"splice: unknown routing {routing} for {name}")
         added += len(new.splitlines()) if new else 0
+        length[routing] += sum(x2 - x1 + y2 - y1 for _, x1, y1, x2, y2 in segments(new))
+        if routing == "new":
+            length["old"] += sum(x2 - x1 + y2 - y1 for _, x1, y1, x2, y2 in segments(old))
         statement = f"{head}\n      + ROUTED {body} ;\n" if body else f"{head} ;\n"
         replacements.append((start, stop, statement))
 
@@ -151,6 +155,9 @@ def main():
     open(args.output, "w").write("".join(pieces))
     print(f"splice: {len(replacements)} nets, {sum(r == 'new' for r in touched.values())} routed whole, "
           f"{sum(r == 'branch' for r in touched.values())} branched, {added} routing lines from the scratch session")
+    microns = {key: value / 1000.0 for key, value in length.items()}
+    print(f"splice: wire of the branches {microns['branch']:.1f} um; nets routed whole {microns['new']:.1f} um, "
+          f"{microns['old']:.1f} um before; added {microns['branch'] + microns['new'] - microns['old']:.1f} um")
 
 
 if __name__ == "__main__":
