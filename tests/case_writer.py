@@ -15,6 +15,7 @@ EV_IRQ = 0x08
 EV_END = 0x09
 EV_PHASE = 0x0A
 EV_AXI_EITHER = 0x0B
+EV_SAME_CHOICE = 0x0C
 
 FLAG_CUT_OK = 1 << 0
 FLAG_SLOT_CYCLES = 1 << 1
@@ -85,6 +86,10 @@ class CaseWriter:
 
     def phase(self, cycle, number):
         self._add(cycle, EV_PHASE, number)
+
+    def same_choice(self, cycle, first, second, count):
+        """Cleaned samples first.. and second.. (count of each) must have left the same way, word by word."""
+        self._add(cycle, EV_SAME_CHOICE, (first << 64) | (second << 32) | count)
 
     def expect(self, cycle, i, q, slot_start=False, other=None):
         """A cleaned sample in its cycle; other=(i, q) allows its word to leave as received instead."""

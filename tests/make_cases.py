@@ -17,7 +17,7 @@ from quinag import chips  # noqa: E402
 from quinag import edch  # noqa: E402
 from quinag import longcode  # noqa: E402
 from quinag import registers  # noqa: E402
-from case_writer import CaseWriter, OKAY, SLVERR  # noqa: E402
+from case_writer import CaseWriter, EV_SAME_CHOICE, OKAY, SLVERR  # noqa: E402
 from case_writer import (FLAG_ADDRESS_FIRST, FLAG_ANY_RESPONSE, FLAG_CUT_OK, FLAG_DATA_FIRST,  # noqa: E402
                          FLAG_PROMPT, FLAG_RANGE, FLAG_SLOT_CYCLES, FLAG_SLOW_READY)
 
@@ -45,10 +45,11 @@ DECIDED_NAMES = {registers.FIELD_TFCI: "tfci", registers.FIELD_FBI: "fbi", regis
 class Run:
     """One case: its events, and an estimate of when the AXI master is free."""
 
-    def __init__(self, name, description, seed, revision="base"):
+    def __init__(self, name, description, seed, revision="base", metal=0):
         self.case = CaseWriter(name, description)
         self.rng = np.random.default_rng(seed)
         self.revision = revision
+        self.metal = metal
         self.axi_free = 0
         self.last_stamp = 0
         self.end = 0
@@ -118,7 +119,7 @@ class Run:
         return self.read(cycle, registers.STATUS, int(core_in_reset))
 
     def parameters(self):
-        return registers.parameters_value(LANES, int(self.revision == "edch"))
+        return registers.parameters_value(LANES, int(self.revision == "edch"), self.metal)
 
     def write_file(self, root):
         return self.case.write(root, self.end + 64, GENERATOR)
@@ -172,11 +173,12 @@ class Traffic:
     """Samples, taps, decided bits, commits and slot checks between two core resets, run through the model.
 
     Slot k of the traffic ends with the first sample of slot k + 1, and slots up to slots - 2 are committed.
+    tail: samples of slot slots, at least the one that ends the slot before.
     """
 
-    def __init__(self, run, users, slots, period=NOMINAL_SLOT_CYCLES, amplitude=60, pilot=None):
+    def __init__(self, run, users, slots, period=NOMINAL_SLOT_CYCLES, amplitude=60, pilot=None, tail=1):
         self.run = run
-        self.model = block.Block(LANES)
+        self.model = block.Block(LANES, metal_revision=run.metal)
         if pilot is None:
             random_pilot(run.rng, self.model)
         else:
@@ -185,7 +187,7 @@ class Traffic:
             self.model.set_user(number, user)
         self.slots = slots
         self.periods = [period] * (slots + 1) if np.isscalar(period) else list(period)
-        count = block.SLOT_SAMPLES * slots + 1
+        count = block.SLOT_SAMPLES * slots + tail
         self.rx_i = run.rng.integers(-amplitude, amplitude + 1, count)
         self.rx_q = run.rng.integers(-amplitude, amplitude + 1, count)
         self.slot_flags = np.arange(count) % block.SLOT_SAMPLES == 0
@@ -208,6 +210,8 @@ class Traffic:
         self.axi_resets = []
         self.axi_jobs = []
         self.cycles = None
+        self.cancel = {}
+        self.either_cancel = set()
 
     # Timing
 
@@ -235,6 +239,14 @@ class Traffic:
     def committed_slots(self):
         return [slot for slot in range(self.slots - 1) if self.plans.get(slot, block.SlotPlan()).commit]
 
+    def cancel_bit(self, slot):
+        """CANCEL_OFF as the commit of a slot samples it, in the main outcome."""
+        bit = False
+        for key in sorted(self.cancel):
+            if key <= slot:
+                bit = bool(self.cancel[key])
+        return bit
+
     def schedule(self, result):
         """Pass, cleaning and end cycles of each processed slot, from the specification's cycle costs."""
         timing = {}
@@ -247,13 +259,16 @@ class Traffic:
             second = [record for record in records if record.window == 1]
             window0 = sum(self.model.pass_cycles(r.spread) + self.model.step_cycles(r.step) for r in first)
             window1 = sum(self.model.pass_cycles(r.spread) for r in second)
+            # A cancelled slot has no cleaning, and one that may go either way is bounded by both outcomes
+            cancelled = self.cancel_bit(slot) or slot in self.either_cancel
+            clean = 0 if cancelled and slot not in self.either_cancel else CLEAN_CYCLES
             window0_end = commit + window0 + 40
             window1_start = max(self.slot_end(slot) + LATE_BITS_CYCLES, window0_end)
-            window1_end = max(self.slot_end(slot) + LATE_BITS_CYCLES, window0_end + CLEAN_CYCLES) + window1 + 40
-            done = window1_end + CLEAN_CYCLES + 40
+            window1_end = max(self.slot_end(slot) + LATE_BITS_CYCLES, window0_end + clean) + window1 + 40
+            done = window1_end + clean + 40
             lower = max(0, self.slot_end(slot) + LATE_BITS_CYCLES - commit)
             if second:
-                lower += 644 * len(second) + 2560
+                lower += 644 * len(second) + (0 if cancelled else 2560)
             timing[slot] = {"commit": commit, "passes": {0: (commit, window0_end), 1: (window1_start, window1_end)},
                             "done": done, "lower": lower, "upper": done - commit + MARGIN,
                             "abandoned": self.plans.get(slot, block.SlotPlan()).abandoned}
@@ -309,11 +324,12 @@ class Traffic:
                     found[(record.slot, record.window, record.user, user_slot)] = content
         return found
 
-    def model_run(self, plans=None, overrides=None):
+    def model_run(self, plans=None, overrides=None, cancel=None):
         return self.model.run(self.rx_i, self.rx_q, self.slot_flags, self.frame_flags, self.taps,
                               decided=self.decided, enables=self.enables,
                               plans=self.plans if plans is None else plans,
-                              commit_delays=self.commit_delays, decided_overrides=overrides)
+                              commit_delays=self.commit_delays, decided_overrides=overrides,
+                              cancel_off=self.cancel if cancel is None else cancel)
 
     # Build
 
@@ -345,13 +361,17 @@ class Traffic:
         if overrides:
             result = self.model_run(overrides=overrides)
         raw = None
-        if self.either_windows:
+        if self.either_windows or self.either_cancel:
             plans = dict(self.plans)
             for slot, window in self.either_windows:
-                cleaned = list(plans.get(slot, block.SlotPlan()).cleaned)
+                plan = plans.get(slot, block.SlotPlan())
+                cleaned = list(plan.cleaned)
                 cleaned[window] = False
-                plans[slot] = block.SlotPlan(cleaned=tuple(cleaned))
-            raw = self.model_run(plans=plans, overrides=overrides)
+                plans[slot] = block.SlotPlan(plan.commit, tuple(cleaned), plan.abandoned)
+            cancel = {slot: self.cancel_bit(slot) for slot in range(self.slots + 1)}
+            for slot in self.either_cancel:
+                cancel[slot] = not cancel[slot]
+            raw = self.model_run(plans=plans, overrides=overrides, cancel=cancel)
         self.result = result
         self.timing = timing
 
@@ -549,8 +569,8 @@ def with_signal(traffic, noise=12):
     traffic.rx_q[:count] = np.clip(traffic.rx_q[:count] - result.cleaned_q, -128, 127)
 
 
-def start_run(name, description, seed, irq_enable=ALL_EVENTS, revision="base"):
-    run = Run(name, description, seed, revision)
+def start_run(name, description, seed, irq_enable=ALL_EVENTS, revision="base", metal=0):
+    run = Run(name, description, seed, revision, metal)
     run.case.reset(0, core=0, axi=0)
     ready = run.reset(0)
     run.identify(ready)
@@ -1314,12 +1334,12 @@ class EdchTraffic(Traffic):
         self.prior_writes = []
         self.probe = None
 
-    def model_run(self, plans=None, overrides=None):
+    def model_run(self, plans=None, overrides=None, cancel=None):
         return self.model.run(self.rx_i, self.rx_q, self.slot_flags, self.frame_flags, self.taps,
                               decided=self.decided, enables=self.enables,
                               plans=self.plans if plans is None else plans,
                               commit_delays=self.commit_delays, decided_overrides=overrides,
-                              edch_writes=self.edch_writes)
+                              edch_writes=self.edch_writes, cancel_off=self.cancel if cancel is None else cancel)
 
     # Pass timing, from the specification's cycle costs
 
@@ -1920,6 +1940,314 @@ def case_edch_far_delays():
 
 
 
+# Metal revision 1
+
+CONTROL_EARLY = 1500
+
+# Each traffic ends on a whole ring word, so that the testbench's words of four cleaned samples stay aligned with
+# the ring's after a core reset or in a joined case. Each case also ends on an odd cycle, so that the case after it
+# in a joined run starts on a rising edge of axi_clk, as a case played alone does.
+WORD_TAIL = 4
+CONTROL_OLD = 2
+CONTROL_NEW = 24
+
+
+def control_job(run, cycle, value, strobe=0xF):
+    """A CONTROL write in an exact cycle, with the AXI master idle by then, and a read of it 200 cycles later."""
+    def job():
+        assert run.axi_free <= cycle - 4, f"{run.case.name}: CONTROL write at {cycle} queued behind {run.axi_free}"
+        run.write(cycle, registers.CONTROL, value, strobe=strobe)
+        run.read(cycle + 200, registers.CONTROL, value & registers.CANCEL_OFF)
+    return job
+
+
+def case_mr1_cancel():
+    """Cancelled slots between cleaned ones, and CONTROL written in and near the commit cycle."""
+    run, ready = start_run("mr1_cancel", "CANCEL_OFF: cancelled slots between cleaned ones, STEP and SPREAD in a "
+                           "cancelled slot, a late cancelled slot, CONTROL written in and near the commit cycle.", 31,
+                           metal=1)
+    rng = run.rng
+    users = {number: random_user(rng, offsets=[number]) for number in range(3)}
+    slots = 12
+    period = period_for(len(users))
+    traffic = Traffic(run, users, slots=slots, period=period, tail=WORD_TAIL)
+    bases = {0: 400, 1: 900, 2: 1500}
+    for slot in range(slots):
+        traffic.taps[slot] = {number: random_fingers(rng, bases[number] + 20 * slot, 60, 150) for number in users}
+
+    # Slot 4 is cancelled with a step beyond the bound (user 2) and a spread beyond it (user 1)
+    traffic.taps[4][1] = fingers_at(rng, [980, 1100, 1300, 1486], 150)
+    for slot in range(4, slots):
+        traffic.taps[slot][2] = random_fingers(rng, bases[2] + 20 * slot + 560, 60, 150)
+    traffic.enables = {0: set(users)}
+    traffic.decided = random_decided(rng, users)
+    traffic.table_checks = {slot: tuple(users) for slot in range(slots)}
+
+    # Slot 9 is committed late, so that it would be late if it were cleaned, and slot 10 once slot 9 has ended
+    traffic.commit_delays = {9: period - 300, 10: 6000}
+
+    # (slot, value written, cycles from the write to the commit); the commit sees the old value up to CONTROL_OLD
+    # cycles after the write, the new one from CONTROL_NEW cycles on, and either in between
+    writes = [(1, 1, CONTROL_EARLY), (2, 0, CONTROL_EARLY), (3, 1, 0), (4, 0, CONTROL_OLD), (5, 1, 4), (6, 0, 10),
+              (7, 1, 18), (8, 0, CONTROL_NEW), (9, 1, 40), (10, 0, 400)]
+    traffic.cycles = traffic.sample_cycles(ready + 64)
+    bit = 0
+    for slot, value, distance in writes:
+        old = bit
+        bit = value
+        if distance <= CONTROL_OLD:
+            traffic.cancel[slot] = old
+        else:
+            traffic.cancel[slot] = value
+            if distance < CONTROL_NEW:
+                traffic.either_cancel.add(slot)
+        write = traffic.commit_cycle(slot) - distance
+        traffic.axi_jobs.append((write, control_job(run, write, 0xFFFFFFFE | value)))
+        traffic.cancel.setdefault(slot + 1, bit)
+    traffic.cancel[0] = 0
+    with_signal(traffic)
+    result = traffic.build(ready)
+
+    assert result.cancelled_slots == {1, 4, 5, 7, 9}, result.cancelled_slots
+    assert {(4, "step"), (4, "spread")} <= set(result.events), "slot 4 must raise STEP and SPREAD"
+    assert not any(name == "late" for _, name in result.events), "no slot may be late"
+    assert not any(result.valid_after_slot[9][number] != result.valid_after_slot[8][number] for number in (0, 1))
+    cycles = traffic.cycles
+    for slot in (1, 4, 9):
+        span = slice(slot * block.SLOT_SAMPLES, (slot + 1) * block.SLOT_SAMPLES)
+        assert np.array_equal(result.cleaned_i[span], traffic.rx_i[span]), f"slot {slot} must leave as received"
+    run.read(run.axi_free, registers.LATE_COUNT, 0)
+    run.later(cycles[-1])
+    run.later(run.end | 1)
+    return run
+
+
+# Commit offsets from the launch of window 1's only pass, from a cycle before that pass ends to two after its drain.
+# A copy of the sequencer that decides the cancel at DRAIN fails offsets 658 to 665 in both revisions.
+DRAIN_OFFSETS = range(657, 668)
+DRAIN_REVERSED = (659, 661, 663)
+DRAIN_SLOT_CYCLES = 7000
+DRAIN_NEXT_CYCLES = 20600
+
+
+def case_mr1_drain(offsets=DRAIN_OFFSETS, reversed_offsets=DRAIN_REVERSED):
+    """Abandoning commits in each cycle around the drain of window 1, with CANCEL_OFF changed between the commits."""
+    run, ready = start_run("mr1_drain", "Abandoning commits around window 1's drain, with CANCEL_OFF changed "
+                           "between the commits, each beside the same commit with the bit unchanged.", 32, metal=1)
+    rng = run.rng
+
+    # User u starts its frame with block slot u (mod 15), so that it is valid from its first pass there although
+    # the commit before has just abandoned a slot and cleared every state-valid bit
+    users = {number: block.User(code_number=int(rng.integers(0, 1 << 24)), frame_offset=10 * number,
+                                slot_format=int(rng.integers(0, 4)), beta_c=int(rng.integers(96, 200)))
+             for number in range(15)}
+    segments = [(kind, offset) for offset in offsets for kind in ("unchanged", "set")]
+    segments += [("cleared", offset) for offset in reversed_offsets]
+    slots = 2 * len(segments) + 2
+    periods = [DRAIN_SLOT_CYCLES, DRAIN_NEXT_CYCLES] * len(segments) + [DRAIN_SLOT_CYCLES] * 3
+    traffic = Traffic(run, users, slots=slots, period=periods, tail=WORD_TAIL)
+    delays = [100, 102, 108, 116]
+    for slot in range(slots):
+        traffic.taps[slot] = {number: fingers_at(rng, delays, 150) for number in users}
+    traffic.decided = random_decided(rng, users, -20, 2 * slots)
+    traffic.cycles = traffic.sample_cycles(ready + 64)
+
+    # Segment i: slot 2i is committed 600 cycles after its end, its window 1 pass is launched WINDOW1_LAUNCH
+    # cycles after that end, and slot 2i + 1 is committed at the offset from there, so the commit abandons slot 2i.
+    # Slot 2i + 2's commit then abandons slot 2i + 1 in its wait for the late bits.
+    bits = {"unchanged": (0, 0), "set": (0, 1), "cleared": (1, 0)}
+    current = 0
+    pairs = {}
+    for index, (kind, offset) in enumerate(segments):
+        slot = 2 * index
+        user = slot % 15
+        traffic.enables[slot] = {user}
+        launch = traffic.slot_end(slot) + WINDOW1_LAUNCH
+        traffic.commit_delays[slot + 1] = launch + offset - traffic.slot_end(slot + 1)
+        assert traffic.commit_delays[slot + 1] > 0
+        traffic.plans[slot] = block.SlotPlan(abandoned=True)
+        traffic.plans[slot + 1] = block.SlotPlan(cleaned=(True, False), abandoned=True)
+        first, second = bits[kind]
+        traffic.cancel[slot] = first
+        traffic.cancel[slot + 1] = second
+        if kind != "cleared":
+            traffic.either_windows.add((slot, 1))
+        commit = traffic.commit_cycle(slot)
+        if first != current:
+            traffic.axi_jobs.append((commit - CONTROL_EARLY, control_job(run, commit - CONTROL_EARLY, first)))
+        if second != first:
+            middle = commit + 8000
+            traffic.axi_jobs.append((middle, control_job(run, middle, second)))
+        current = second
+        run.case.phase(traffic.cycles[slot * block.SLOT_SAMPLES], 1000 * (1 + list(bits).index(kind)) + offset)
+        pairs.setdefault(offset, {})[kind] = slot
+    last = 2 * len(segments)
+    traffic.enables[last] = set()
+    traffic.cancel[last] = 0
+    if current:
+        commit = traffic.commit_cycle(last)
+        traffic.axi_jobs.append((commit - CONTROL_EARLY, control_job(run, commit - CONTROL_EARLY, 0)))
+    with_signal(traffic)
+    result = traffic.build(ready)
+
+    # Window 1 of each slot committed with the bit clear leaves as its twin with the bit unchanged did
+    end = traffic.cycles[-1]
+    for offset, kinds in sorted(pairs.items()):
+        if "set" in kinds and "unchanged" in kinds:
+            window = [kinds[kind] * block.SLOT_SAMPLES + block.WINDOW_POSITIONS for kind in ("set", "unchanged")]
+            run.case.same_choice(end, window[0], window[1], block.WINDOW_POSITIONS)
+    abandoned = sum(1 for _, name in result.events if name == "abandoned")
+    assert abandoned == 2 * len(segments), abandoned
+    run.read(traffic.commit_cycle(last) + 200, registers.ABANDON_COUNT, abandoned)
+    run.read(traffic.commit_cycle(last) + 200, registers.CONTROL, 0)
+    run.later(end + 8)
+    run.later(run.end | 1)
+    return run
+
+
+def case_mr1_resets():
+    """CONTROL read back, a core reset and an AXI reset alone with the bit set, an access after each, and a commit
+    with the bit set in a slot's completing cycle."""
+    run, ready = start_run("mr1_resets", "CONTROL and PARAMETERS read back, strobes, CANCEL_OFF across an AXI reset "
+                           "alone and a core reset alone, a commit with the bit set in a slot's completing cycle, "
+                           "CONTROL writes cut by either reset.", 33, metal=1)
+    rng = run.rng
+
+    # Read back
+    stamp = ready
+    run.read(stamp, registers.CONTROL, 0)
+    value = 0
+    for data, strobe, flags in ((0xFFFFFFFF, 0xF, 0), (0x00000000, 0xE, FLAG_ADDRESS_FIRST),
+                                (0xFFFFFFFE, 0x1, FLAG_DATA_FIRST), (0x00000001, 0x1, FLAG_SLOW_READY),
+                                (0xFFFFFFFF, 0x0, 0), (0xFFFFFFFE, 0xF, 0), (0x80000001, 0x8, 0), (0x00000003, 0xF, 0)):
+        value = registers.control_write(value, data, strobe)
+        run.write(stamp, registers.CONTROL, data, strobe=strobe, flags=flags)
+        run.read(stamp, registers.CONTROL, value)
+    run.read(stamp, registers.PARAMETERS, run.parameters())
+    assert value == 1
+
+    # The bit is set. Slot 0 is cancelled, an AXI reset alone comes before slot 1's commit, which still sees the
+    # bit, and slot 2 is cleaned.
+    users = {number: random_user(rng, offsets=[number]) for number in range(2)}
+    traffic = Traffic(run, users, slots=5, period=period_for(len(users)), tail=WORD_TAIL)
+    for slot in range(traffic.slots):
+        traffic.taps[slot] = {number: random_fingers(rng, 300 + 400 * number, 60, 150) for number in users}
+    traffic.enables = {0: set(users)}
+    traffic.decided = random_decided(rng, users)
+    traffic.table_checks = {slot: tuple(users) for slot in range(traffic.slots)}
+    traffic.cycles = traffic.sample_cycles(run.axi_free + 64)
+    traffic.cancel = {0: 1, 1: 1, 2: 0, 3: 1}
+    axi_cut = even(traffic.commit_cycle(1) - 5000)
+    traffic.axi_resets = [axi_cut]
+    back = axi_cut + AXI_RESET_CYCLES
+
+    def after_axi_reset():
+        run.read(back, registers.CONTROL, 1)
+        run.read(back, registers.IRQ_ENABLE, 0)
+        run.write(back, registers.IRQ_ENABLE, ALL_EVENTS)
+
+    traffic.axi_jobs.append((back, after_axi_reset))
+    clear = traffic.commit_cycle(2) - CONTROL_EARLY
+    traffic.axi_jobs.append((clear, control_job(run, clear, 0)))
+    again = traffic.commit_cycle(3) - CONTROL_EARLY
+    traffic.axi_jobs.append((again, control_job(run, again, 1)))
+    with_signal(traffic)
+    result = traffic.build(run.axi_free, setup=True)
+    run.reset(axi_cut, core=False, axi=True)
+    assert {0, 1, 3} <= result.cancelled_slots and 2 not in result.cancelled_slots
+
+    # Core reset alone with the bit set: CONTROL answers SLVERR at once, and reads 0 from the first cycle after
+    hold = even(max(run.axi_free, traffic.cycles[-1]) + 40)
+    release = run.reset(hold, core=True, axi=False, core_cycles=200) - SYNC_CYCLES
+    stamp = hold + 8
+    run.read(stamp, registers.STATUS, 1, flags=FLAG_PROMPT)
+    run.read(stamp, registers.CONTROL, 0, response=SLVERR, flags=FLAG_PROMPT)
+    run.write(stamp, registers.CONTROL, 1, response=SLVERR, flags=FLAG_PROMPT)
+    run.read(release, registers.CONTROL, 0, flags=FLAG_ANY_RESPONSE | FLAG_PROMPT)
+    inside = release + SYNC_CYCLES
+    run.read(inside + 40, registers.CONTROL, 0)
+    run.read(inside + 40, registers.PARAMETERS, run.parameters())
+
+    # After the core reset slot 0 is cleaned without a write. Slot 1 has no user, and slot 2's commit comes in its
+    # completing cycle with the bit set. Users 2 and 3 start their frames in slot 2, so slot 3 is cleaned only if
+    # the cancelled slot 2 made their passes.
+    table = dict(users)
+    table.update({number: random_user(rng, offsets=[20 + number - 2]) for number in (2, 3)})
+    period = period_for(len(users))
+    second = ExactTraffic(run, table, slots=6, period=[period, period, 15000, period, period, period, period],
+                          pilot=traffic.model.pilot, tail=WORD_TAIL)
+    for slot in range(second.slots):
+        second.taps[slot] = {number: random_fingers(rng, 300 + 400 * (number % 2), 60, 150) for number in table}
+    second.enables = {0: set(users), 1: set(), 2: {2, 3}}
+    second.decided = random_decided(rng, table)
+    second.table_checks = {slot: tuple(table) for slot in range(second.slots)}
+    second.cycles = second.sample_cycles(even(run.axi_free + 2000))
+    second.commit_delays[2] = second.slot_end(1) + WINDOW1_LAUNCH - second.slot_end(2)
+    second.unchecked = {1}
+    second.cancel = {0: 0, 2: 1, 3: 0}
+    for slot, value in ((2, 1), (3, 0)):
+        write = second.commit_cycle(slot) - CONTROL_EARLY
+        second.axi_jobs.append((write, control_job(run, write, value)))
+    with_signal(second)
+    result = second.build(run.axi_free)
+    assert 0 not in result.cancelled_slots and 2 in result.cancelled_slots and 3 not in result.cancelled_slots
+    assert any(r.live_from is not None for r in result.passes if r.slot == 0)
+    assert all(result.valid_after_slot[2][number] for number in (2, 3))
+    assert not any(name == "abandoned" for _, name in result.events)
+    run.axi_free = max(run.axi_free, second.cycles[-1] + 100)
+
+    # CONTROL writes cut by a reset in each cycle: an AXI reset leaves the old or the new value, a core reset 0
+    for kind, offsets in (("axi", range(0, 30, 2)), ("core", range(0, 30)), ("both", range(0, 30, 2))):
+        for offset in offsets:
+            old = int(rng.integers(0, 2))
+            new = 1 - old
+            base = even(run.axi_free + 8)
+            run.write(base, registers.CONTROL, old)
+            start = even(run.axi_free + 8)
+            run.write(start, registers.CONTROL, new, flags=FLAG_CUT_OK | FLAG_ANY_RESPONSE)
+            inside = run.reset(start + offset, core=kind != "axi", axi=kind != "core")
+            after = inside + 2
+            run.axi_free = after
+            if kind == "axi":
+                run.either(after, registers.CONTROL, old, new)
+            else:
+                run.read(after, registers.CONTROL, 0)
+    run.later(run.end | 1)
+    return run
+
+
+def joined_case(name, description, runs):
+    """One case that plays several in turn, each from its own cycle 0 one cycle after the one before ends."""
+    joined = CaseWriter(name, description)
+    offset = 0
+    outputs = 0
+    for index, run in enumerate(runs):
+        end = run.end + 64
+        assert outputs % 4 == 0, f"{name}: {run.case.name} starts in the middle of a word"
+        for cycle, _, code, payload in run.case.events:
+            if code == EV_SAME_CHOICE:
+                payload += (outputs << 64) | (outputs << 32)
+            joined.events.append((offset + cycle, len(joined.events), code, payload))
+        joined.samples += [(offset + cycle, word) for cycle, word in run.case.samples]
+        joined.expected += [(offset + cycle, word) for cycle, word in run.case.expected]
+        outputs += len(run.case.expected)
+        if index < len(runs) - 1:
+            assert end % 2 == 1, f"{name}: {run.case.name} ends on an even cycle"
+            offset += end + 1
+    joined_run = Run(name, description, 0)
+    joined_run.case = joined
+    joined_run.end = offset + runs[-1].end
+    return joined_run
+
+
+MR1_CASES = ("mr1_drain", "mr1_cancel", "mr1_resets")
+
+
+def case_mr1():
+    return joined_case("mr1", "Metal revision 1's cases in one run: " + ", ".join(MR1_CASES) + ".",
+                       [CASES[name]() for name in MR1_CASES])
+
+
 CASES = {
     "workload": case_workload,
     "worst": case_worst,
@@ -1942,6 +2270,10 @@ CASES = {
     "edch_worst": case_edch_worst,
     "edch_delays": case_edch_delays,
     "edch_far_delays": case_edch_far_delays,
+    "mr1_cancel": case_mr1_cancel,
+    "mr1_drain": case_mr1_drain,
+    "mr1_resets": case_mr1_resets,
+    "mr1": case_mr1,
 }
 
 

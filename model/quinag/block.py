@@ -8,6 +8,7 @@ from . import chips
 from . import edch
 from . import longcode
 from . import pulse
+from . import registers
 
 SLOT_SAMPLES = 5120
 FRAME_SAMPLES = 76800
@@ -30,6 +31,7 @@ IMPULSE_MAX = 32767
 ESTIMATE_SHIFT = 15
 
 REVISIONS = ("base", "edch")
+METAL_REVISIONS = (0, 1)
 EVENTS = ("slot_done", "late", "abandoned", "timing", "step", "spread")
 
 
@@ -111,6 +113,7 @@ class Result:
     frame_known_slot: object = None
     first_position_index: object = None
     edch_after_slot: dict = field(default_factory=dict)
+    cancelled_slots: set = field(default_factory=set)
 
 
 def fold_tap(tap, beta_c):
@@ -131,19 +134,22 @@ def saturate(values, low, high):
 
 
 class Block:
-    """One block at a given LANES and revision. Each run() starts from a core reset.
+    """One block at a given LANES, revision and metal revision. Each run() starts from a core reset.
 
     The E-DCH records of the user table outlive a run, as the SRAM does, while the valid flags
-    start clear in every run.
+    start clear in every run. Metal revision 0 is release 1.1, and 1 adds CONTROL with CANCEL_OFF.
     """
 
-    def __init__(self, lanes=4, revision="base"):
+    def __init__(self, lanes=4, revision="base", metal_revision=0):
         if lanes not in (3, 4, 5, 6):
             raise ValueError("LANES must be 3 to 6")
         if revision not in REVISIONS:
             raise ValueError("revision must be base or edch")
+        if metal_revision not in METAL_REVISIONS:
+            raise ValueError("metal revision must be 0 or 1")
         self.lanes = lanes
         self.revision = revision
+        self.metal_revision = metal_revision
         self.setup_cycles = PASS_SETUP_CYCLES_EDCH if revision == "edch" else PASS_SETUP_CYCLES
         self.edch_records = {}
         self.user_count = 8 * lanes
@@ -167,11 +173,16 @@ class Block:
     def step_cycles(self, step):
         return -(-abs(step) // self.lanes)
 
+    # Registers
+
+    def parameters(self):
+        return registers.parameters_value(self.lanes, int(self.revision == "edch"), self.metal_revision)
+
     # Scenario
 
     def run(self, rx_i, rx_q, rx_slot_start, rx_frame_start, taps, decided=None,
             enables=None, plans=None, commit_delays=None, decided_overrides=None, keep_banks=False,
-            edch_writes=None):
+            edch_writes=None, cancel_off=None):
         """Clean a stream of accepted samples.
 
         rx_*: one entry per accepted sample, in order.
@@ -186,6 +197,8 @@ class Block:
             for decided bits written after their deadline.
         keep_banks: keep each window's bank contents in Result.banks[(slot, window)].
         edch_writes: [EdchWrite], the decoder's code 3 writes; the base revision ignores them.
+        cancel_off: {slot: bit}, CANCEL_OFF as each slot's commit samples it; a missing slot takes
+            the previous slot's bit (clear at first). Metal revision 1 only.
         """
         self._overrides = decided_overrides or {}
         self._keep_banks = keep_banks
@@ -197,6 +210,9 @@ class Block:
         enables = enables or {}
         plans = plans or {}
         commit_delays = commit_delays or {}
+        cancel_off = cancel_off or {}
+        if self.metal_revision == 0 and any(cancel_off.values()):
+            raise ValueError("release 1.1 has no CANCEL_OFF")
 
         rx_i = np.asarray(rx_i, dtype=np.int64)
         rx_q = np.asarray(rx_q, dtype=np.int64)
@@ -227,10 +243,13 @@ class Block:
                         first_position_index=first)
 
         enabled_now = set()
+        cancelled = False
         ended_slots = count // SLOT_SAMPLES
         for slot in range(ended_slots):
             if slot in enables:
                 enabled_now = set(enables[slot])
+            if slot in cancel_off:
+                cancelled = bool(cancel_off[slot])
             enabled = sorted(number for number in enabled_now if number in self.users)
             for number in range(self.user_count):
                 if number not in enabled:
@@ -254,8 +273,10 @@ class Block:
 
             bound = self._process_slot(slot, frame_known_slot, enabled, taps.get(slot, {}), decided,
                                        plan, valid, saved_delay, ring_i, ring_q, events, result,
-                                       commit_delays.get(slot, 0))
+                                       commit_delays.get(slot, 0), cancelled)
             result.slot_cycle_bounds[slot] = bound
+            if cancelled:
+                result.cancelled_slots.add(slot)
 
             self._take_writes(slot, 1)
             if plan.abandoned:
@@ -264,7 +285,7 @@ class Block:
                     valid[number] = False
                     self._edch_valid[number] = False
             else:
-                if enabled and not all(plan.cleaned):
+                if enabled and not cancelled and not all(plan.cleaned):
                     events.append((slot, "late"))
                 events.append((slot, "slot_done"))
             result.valid_after_slot[slot] = dict(valid)
@@ -307,7 +328,7 @@ class Block:
         return frame_known_slot
 
     def _process_slot(self, slot, frame_known_slot, enabled, slot_taps, decided, plan, valid,
-                      saved_delay, ring_i, ring_q, events, result, commit_delay):
+                      saved_delay, ring_i, ring_q, events, result, commit_delay, cancelled=False):
         cycles = 0
         for window in (0, 1):
             window_start = slot * SLOT_SAMPLES + window * WINDOW_POSITIONS - HALF_SPAN
@@ -328,9 +349,11 @@ class Block:
                     bank_q = saturate(bank_q + sum_q, IMPULSE_MIN, IMPULSE_MAX)
             if self._keep_banks and enabled:
                 result.banks[(slot, window)] = (bank_i.copy(), bank_q.copy())
-            if enabled and plan.cleaned[window]:
+            # A cancelled slot runs every pass but cleans neither window, so its samples leave as received
+            if enabled and plan.cleaned[window] and not cancelled:
                 self._clean(window_start + HALF_SPAN, bank_i, bank_q, ring_i, ring_q)
-            cycles += CLEAN_CYCLES
+            if not cancelled:
+                cycles += CLEAN_CYCLES
             if window == 0:
                 cycles = max(cycles, LATE_BITS_CYCLES - commit_delay)
         slot_passes = [record for record in result.passes if record.slot == slot]

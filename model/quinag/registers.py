@@ -16,6 +16,7 @@ SLOT_CYCLES = 0x11C
 SLOT_CYCLES_MAX = 0x120
 EDCH_VALID0 = 0x124
 EDCH_VALID1 = 0x128
+CONTROL = 0x12C
 PILOT = 0x200
 USER_TABLE = 0x800
 
@@ -33,9 +34,18 @@ FIELD_HAPPY = 5
 
 RECORD_BITS = 21
 
+CANCEL_OFF = 1 << 0
 
-def parameters_value(lanes, revision=0):
-    return lanes | (8 * lanes) << 4 | revision << 12
+
+def parameters_value(lanes, revision=0, metal_revision=0):
+    return lanes | (8 * lanes) << 4 | revision << 12 | (metal_revision & 7) << 13
+
+
+def control_write(value, data, strobe=0xF):
+    """CONTROL after a write: bit 0 follows data when byte strobe 0 is set, bits 31 to 1 stay 0."""
+    if strobe & 1:
+        return data & CANCEL_OFF
+    return value & CANCEL_OFF
 
 
 def user_table_address(user, word, half):

@@ -12,6 +12,7 @@ from quinag import chips
 from quinag import constants
 from quinag import longcode
 from quinag import pulse
+from quinag import registers
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PACKAGE = ROOT / "rtl" / "quinag_pkg.sv"
@@ -306,6 +307,85 @@ class Behaviour(unittest.TestCase):
             users = 8 * lanes
             worst = users * (2 * model.pass_cycles(504) + model.step_cycles(252)) + 2 * block.CLEAN_CYCLES
             self.assertEqual(worst, expected)
+
+
+class MetalRevision(unittest.TestCase):
+    """CONTROL and CANCEL_OFF of metal revision 1."""
+
+    def run_pair(self, cancel_off, plans=None, slots=6, enables=None):
+        model, samples, taps, decided = scenario(7, users=3, slots=slots, offsets=[0, 1, 2])
+        model.metal_revision = 1
+        enables = {0: {0, 1, 2}} if enables is None else enables
+        cleaned = model.run(*samples, taps, decided=decided, enables=enables, plans=plans)
+        cancelled = model.run(*samples, taps, decided=decided, enables=enables, plans=plans, cancel_off=cancel_off)
+        return samples, cleaned, cancelled
+
+    def test_parameters(self):
+        self.assertEqual(block.Block(4).parameters(), 0x204)
+        self.assertEqual(block.Block(4, metal_revision=1).parameters(), 0x2204)
+        self.assertEqual(block.Block(4, revision="edch", metal_revision=1).parameters(), 0x3204)
+        with self.assertRaises(ValueError):
+            block.Block(4, metal_revision=2)
+
+    def test_control_write(self):
+        self.assertEqual(registers.control_write(0, 0xFFFFFFFF), 1)
+        self.assertEqual(registers.control_write(1, 0xFFFFFFFE), 0)
+        self.assertEqual(registers.control_write(1, 0, strobe=0xE), 1)
+        self.assertEqual(registers.control_write(0, 1, strobe=0x1), 1)
+
+    def test_release_has_no_cancel(self):
+        model, samples, taps, decided = scenario(7, users=1, slots=4, offsets=[0])
+        with self.assertRaises(ValueError):
+            model.run(*samples, taps, decided=decided, enables={0: {0}}, cancel_off={1: True})
+
+    def test_cancelled_slot_leaves_as_received(self):
+        samples, cleaned, cancelled = self.run_pair({2: True, 3: False})
+        span = slice(2 * block.SLOT_SAMPLES, 3 * block.SLOT_SAMPLES)
+        np.testing.assert_array_equal(cancelled.cleaned_i[span], samples[0][span])
+        np.testing.assert_array_equal(cancelled.cleaned_q[span], samples[1][span])
+        self.assertFalse(np.array_equal(cleaned.cleaned_i[span], samples[0][span]))
+        self.assertEqual(cancelled.cancelled_slots, {2})
+
+    def test_everything_else_as_cleaned(self):
+        samples, cleaned, cancelled = self.run_pair({2: True, 3: False})
+        self.assertEqual(cancelled.passes, cleaned.passes)
+        self.assertEqual(cancelled.events, cleaned.events)
+        self.assertEqual(cancelled.valid_after_slot, cleaned.valid_after_slot)
+        self.assertEqual(cancelled.states_after_slot, cleaned.states_after_slot)
+        for span in (slice(0, 2 * block.SLOT_SAMPLES), slice(3 * block.SLOT_SAMPLES, None)):
+            np.testing.assert_array_equal(cancelled.cleaned_i[span], cleaned.cleaned_i[span])
+            np.testing.assert_array_equal(cancelled.cleaned_q[span], cleaned.cleaned_q[span])
+
+    def test_bit_is_held_until_changed(self):
+        samples, cleaned, cancelled = self.run_pair({1: True})
+        self.assertEqual(cancelled.cancelled_slots, {1, 2, 3, 4, 5})
+        span = slice(block.SLOT_SAMPLES, len(cancelled.cleaned_i))
+        np.testing.assert_array_equal(cancelled.cleaned_i[span], samples[0][span])
+
+    def test_cancelled_slot_is_never_late(self):
+        plans = {2: block.SlotPlan(cleaned=(False, True))}
+        samples, cleaned, cancelled = self.run_pair({2: True, 3: False}, plans=plans)
+        self.assertIn((2, "late"), cleaned.events)
+        self.assertNotIn((2, "late"), cancelled.events)
+        self.assertIn((2, "slot_done"), cancelled.events)
+
+    def test_cancelled_slot_bound_has_no_cleaning(self):
+        # Window 0's cleaning ends within the wait for the late bits, so only window 1's shows
+        samples, cleaned, cancelled = self.run_pair({2: True, 3: False})
+        bound = cleaned.slot_cycle_bounds[2] - cancelled.slot_cycle_bounds[2]
+        self.assertEqual(bound, block.CLEAN_CYCLES)
+
+    def test_abandoned_cancelled_slot(self):
+        plans = {2: block.SlotPlan(cleaned=(True, False), abandoned=True)}
+        samples, cleaned, cancelled = self.run_pair({2: True, 3: False}, plans=plans)
+        self.assertIn((2, "abandoned"), cancelled.events)
+        self.assertFalse(any(cancelled.valid_after_slot[2].values()))
+        self.assertEqual(cancelled.events, cleaned.events)
+
+    def test_no_user_no_change(self):
+        samples, cleaned, cancelled = self.run_pair({1: True}, enables={})
+        np.testing.assert_array_equal(cancelled.cleaned_i, cleaned.cleaned_i)
+        self.assertEqual(cancelled.events, cleaned.events)
 
 
 if __name__ == "__main__":
