@@ -432,9 +432,9 @@ signoff:
 	  $(MAKE) --no-print-directory REVISION=base own-checks || status=1; \
 	  $(MAKE) --no-print-directory REVISION=edch own-checks || status=1; exit $$status
 
-OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails fourstate \
-  scanshift scanshift-fails \
-  power-sources $(if $(BASE_FINAL_DB),compare-frozen compare-frozen-fails)
+OWN_CHECKS := $(if $(RELEASED),check-floorplan-spare-fails,check-floorplan) check-floorplan-final \
+  check-floorplan-scan-fails check-floorplan-port-fails fourstate scanshift scanshift-fails power-sources \
+  $(if $(filter edch edch_mr1,$(REVISION)),compare-frozen compare-frozen-fails)
 
 .PHONY: signoff-revision own-checks power-sources compare-frozen compare-frozen-fails
 signoff-revision: layout
@@ -501,9 +501,44 @@ check-floorplan-fails:
 # The final DEF of each revision at sign-off. Utilization is left out because it holds the placed netlist, and
 # every chain must follow the stitching table through the buffers and inverter pairs that repair added.
 .PHONY: check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails
+# The metal revisions keep every released cell, so the floorplan check takes the released revision's targets
+# and port table, with the spares and the chain order that the ECO script wrote.
+FLOORPLAN_REVISION := $(or $(RELEASED_REVISION),$(REVISION))
+PORT_TABLE := $(or $(RELEASED),$(FLOW_DIR))/reports/port_registers.txt
+ECO_SPARES := $(if $(RELEASED),$(FLOW_DIR)/eco_spares.tsv)
+
+.PHONY: check-floorplan-spare-fails
 check-floorplan-final: $(FLOW_DIR)/6_final.def
-	python3 scripts/check_floorplan.py --routed --revision $(REVISION) --settings flow/settings.tcl \
-	  --chains $(REPORTS)/scan_chains.tsv --port-cells $(REPORTS)/port_registers.txt $(FLOW_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --routed --revision $(FLOORPLAN_REVISION) --settings flow/settings.tcl \
+	  --chains $(REPORTS)/scan_chains.tsv --port-cells $(PORT_TABLE) $(if $(ECO_SPARES),--used-spares $(ECO_SPARES)) \
+	  $(FLOW_DIR)/6_final.def
+
+# Two copies of a metal revision's records: the list of used spares without its first spare, which the spare
+# rule must reject with that spare named, and the chain order without the used spare flops, which the scan
+# rule must reject at the first of them.
+check-floorplan-spare-fails: $(FLOW_DIR)/6_final.def $(ECO_SPARES) $(REPORTS)/scan_chains.tsv
+	@mkdir -p $(CHECK_DIR)
+	@spare=$$(awk -F'\t' 'NR == 2 {print $$1}' $(ECO_SPARES)); \
+	test -n "$$spare" || { echo "$(ECO_SPARES) lists no spare"; exit 1; }; \
+	awk -F'\t' -v spare="$$spare" '$$1 != spare' $(ECO_SPARES) > $(CHECK_DIR)/unlisted_spare.tsv; \
+	if python3 scripts/check_floorplan.py --routed --only spares --pending /dev/null \
+	  --used-spares $(CHECK_DIR)/unlisted_spare.tsv $(FLOW_DIR)/6_final.def > $(CHECK_DIR)/unlisted_spare.log 2>&1; then \
+	  echo "the floorplan check passed a DEF with $$spare wired in but not listed"; exit 1; fi; \
+	grep -q "$$spare is wired in, but the list of used spares does not name it" $(CHECK_DIR)/unlisted_spare.log \
+	  || { cat $(CHECK_DIR)/unlisted_spare.log; echo "the floorplan check failed for another reason"; exit 1; }; \
+	echo "the floorplan check rejected $$spare, wired in but not listed, as it must"
+	@awk -F'\t' 'NR == FNR {if (FNR > 1) used[$$1]; next} !($$4 in used)' $(ECO_SPARES) $(REPORTS)/scan_chains.tsv \
+	  > $(CHECK_DIR)/chains_without_spares.tsv
+	@if cmp -s $(CHECK_DIR)/chains_without_spares.tsv $(REPORTS)/scan_chains.tsv; then \
+	  echo "the chain order holds no used spare"; exit 1; fi
+	@if python3 scripts/check_floorplan.py --routed --only scan --pending /dev/null \
+	  --chains $(CHECK_DIR)/chains_without_spares.tsv --used-spares $(ECO_SPARES) $(FLOW_DIR)/6_final.def \
+	  > $(CHECK_DIR)/chains_without_spares.log 2>&1; then \
+	  echo "the floorplan check passed a chain order without the used spare flops"; exit 1; fi
+	@grep -q 'holds spare_[^ ]* at position' $(CHECK_DIR)/chains_without_spares.log \
+	  || { cat $(CHECK_DIR)/chains_without_spares.log; echo "the floorplan check failed for another reason"; exit 1; }
+	@grep 'holds spare_[^ ]* at position' $(CHECK_DIR)/chains_without_spares.log | sed 's/^FAIL scan: //; s/^ *//'
+	@echo "the floorplan check rejected the chain order without the used spare flops, as it must"
 
 # A copy of the final DEF with rx_valid's register moved 400 um into the block must be rejected.
 MOVED_PORT := rx_valid
@@ -515,9 +550,9 @@ check-floorplan-port-fails: $(FLOW_DIR)/6_final.def
 	  moved = re.sub(r"(- " + re.escape(register) + r" \S+ .*?\+ PLACED \( )(\d+)", \
 	    lambda m: m[1] + str(int(m[2]) + 400000), text, count=1, flags=re.S); \
 	  sys.exit("no register moved") if moved == text else open(sys.argv[4], "w").write(moved)' \
-	  $(MOVED_PORT) $(REPORTS)/port_registers.txt $(FLOW_DIR)/6_final.def $(CHECK_DIR)/moved_port_register.def
+	  $(MOVED_PORT) $(PORT_TABLE) $(FLOW_DIR)/6_final.def $(CHECK_DIR)/moved_port_register.def
 	@if python3 scripts/check_floorplan.py --routed --only port_registers --pending /dev/null \
-	  --port-cells $(REPORTS)/port_registers.txt $(CHECK_DIR)/moved_port_register.def \
+	  --port-cells $(PORT_TABLE) $(CHECK_DIR)/moved_port_register.def \
 	  > $(CHECK_DIR)/moved_port_register.log 2>&1; then \
 	  echo "the floorplan check passed a DEF with the $(MOVED_PORT) register moved away"; exit 1; fi
 	@grep -q 'of $(MOVED_PORT) is .* um from the pin, over' $(CHECK_DIR)/moved_port_register.log \

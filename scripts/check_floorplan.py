@@ -339,8 +339,9 @@ def area(box):
 
 
 class Checker:
-    def __init__(self, design, masters, sites, settings, chain_table=None, port_table=None):
+    def __init__(self, design, masters, sites, settings, chain_table=None, port_table=None, used_spares=None):
         self.port_table = port_table
+        self.used_spares = used_spares
         self.design = design
         self.masters = masters
         self.sites = sites
@@ -574,12 +575,18 @@ class Checker:
         problems = [f"{counts.get(master, 0)} spare {master}, not {wanted}"
                     for master, wanted in SPARE_COUNTS.items() if counts.get(master, 0) != wanted]
         problems += [f"spare {master} is not of the planned mix" for master in counts if master not in SPARE_COUNTS]
+        used = self.used_spares or {}
+        problems += [f"{name} is listed as used, but the DEF has no spare of that name" for name in used if name not in spares]
         netlist = port_cells.Netlist(self.design, self.masters)
         for name, component in sorted(spares.items()):
             master = self.masters.get(component.master)
             if component.status == "UNPLACED" or master is None:
                 problems.append(f"{name} is not placed")
                 continue
+            if name in used:
+                problems += self.used_spare(name, component, master, used[name], netlist)
+                continue
+            found = []
             for pin, shape in master.pins.items():
                 net = netlist.net_of.get((name, pin))
                 if shape.use != "SIGNAL":
@@ -588,14 +595,44 @@ class Checker:
                     driver = netlist.driver(net) if net else None
                     if driver is None or not SPARE_TIES.match(self.design.components[driver].master) \
                             or not driver.replace("\\", "").startswith(SPARE_PREFIX):
-                        problems.append(f"{name}/{pin} is not tied by a spare tie cell")
+                        found.append(f"{name}/{pin} is not tied by a spare tie cell")
                 elif net is not None and not SPARE_TIES.match(component.master):
-                    problems.append(f"{name}/{pin} drives net {net}")
+                    found.append(f"{name}/{pin} drives net {net}")
                 elif net is not None and any(not load.replace("\\", "").startswith(SPARE_PREFIX)
                                              for load, _ in netlist.loads(net)):
-                    problems.append(f"{name}/{pin} ties a cell that is not spare")
+                    found.append(f"{name}/{pin} ties a cell that is not spare")
+            if found and self.used_spares is not None:
+                found.insert(0, f"{name} is wired in, but the list of used spares does not name it")
+            problems += found
         mix = ", ".join(f"{counts.get(master, 0)} {master}" for master in SPARE_COUNTS)
-        return not problems, problems[:20] + [mix] if problems else [f"{len(spares)} spare cells: {mix}; inputs tied, outputs open"]
+        if problems:
+            return False, problems[:20] + [mix]
+        if self.used_spares is not None:
+            return True, [f"{len(spares)} spare cells: {mix}; {len(used)} used as listed, "
+                          f"the other {len(spares) - len(used)} with inputs tied and outputs open"]
+        return True, [f"{len(spares)} spare cells: {mix}; inputs tied, outputs open"]
+
+    # Spares that a metal revision wired in
+    def used_spare(self, name, component, master, listed_master, netlist):
+        problems = []
+        if component.master != listed_master:
+            problems.append(f"{name} is a {component.master}, but the list of used spares has {listed_master}")
+        loaded = False
+        for pin, shape in master.pins.items():
+            net = netlist.net_of.get((name, pin))
+            if shape.use != "SIGNAL":
+                continue
+            ports = [self.design.ports.get(port) for owner, port in self.design.nets.get(net, []) if owner == "PIN"]
+            if shape.direction == "INPUT" and net is None:
+                problems.append(f"{name}/{pin} of a used spare is open")
+            elif shape.direction == "INPUT":
+                if netlist.driver(net) is None and not any(port and port.direction == "INPUT" for port in ports):
+                    problems.append(f"{name}/{pin} of a used spare is on net {net}, which nothing drives")
+            elif net is not None and (netlist.loads(net) or ports):
+                loaded = True
+        if not loaded:
+            problems.append(f"{name} is listed as used, but its outputs drive nothing")
+        return problems
 
     # Scan chains
     def scan(self, revision):
@@ -684,7 +721,7 @@ class Checker:
             return all(net_of.get((name, pin)) is None or is_tie(net_of[(name, pin)])
                        for pin in signal_pins(component, "INPUT") if pin != "CLK")
 
-        problems, lines, chained = [], [], set()
+        problems, lines, chained = [], [], {}
         inputs = sorted((name for name in self.design.ports if re.fullmatch(r"scan_in\[\d+\]", name)),
                         key=lambda name: int(re.search(r"\d+", name)[0]))
         for port in inputs:
@@ -715,7 +752,7 @@ class Checker:
                 chain_cells += cells
                 inverter_count += inverters
                 flops.append(owner)
-                chained.add(owner)
+                chained[owner] = index
                 source, net = owner, net_of.get((owner, "Q"))
                 if net is None or net in seen:
                     break
@@ -747,6 +784,13 @@ class Checker:
             problems.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
         if loose:
             problems.append(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
+        if self.used_spares is not None:
+            joined = sorted(name for name in chained if name.replace("\\", "").startswith(SPARE_PREFIX))
+            problems += [f"{name} is a spare on chain {chained[name]}, but the list of used spares does not name it"
+                         for name in joined if name not in self.used_spares]
+            if joined:
+                lines.append(f"{len(joined)} spare flops on chains: "
+                             + ", ".join(f"{name} (chain {chained[name]})" for name in joined))
         if spares:
             lines.append(f"{len(spares)} spare flops (outputs open, inputs tied) left out, such as {spares[0]}")
         return not problems, problems + lines if problems else lines
@@ -783,6 +827,18 @@ def read_chain_table(path):
             if len(fields) == 4:
                 chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[3]))
     return {chain: [name for _, name in sorted(rows)] for chain, rows in chains.items()}
+
+
+def read_used_spares(path):
+    """Instance and master of each spare cell that a metal revision used."""
+    used = {}
+    with open(path) as table:
+        next(table)
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) >= 2 and fields[0]:
+                used[fields[0]] = fields[1]
+    return used
 
 
 def compare_chain(index, flops, listed):
@@ -834,6 +890,9 @@ def main():
                         help="the DEF is routed; the rules that hold the placed netlist do not run")
     parser.add_argument("--chains", type=Path, help="the stitching table, which every chain must follow")
     parser.add_argument("--port-cells", type=Path, help="the flow's table of port cells, for the port register rule")
+    parser.add_argument("--used-spares", type=Path,
+                        help="the spare cells that a metal revision wired in (instance, master, use), which the spare "
+                             "and scan rules accept as used; every other spare must still be tied with open outputs")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending",
                         help="open items; a failing check listed as floorplan/NAME does not fail the run")
     arguments = parser.parse_args()
@@ -849,7 +908,8 @@ def main():
     for name in left_out:
         print(f"     {name} left out, because {PLACED_ONLY[name]}")
     problem = "no rule left to run" if not chosen else next(
-        (f"{path} does not exist" for path in [arguments.def_file, arguments.chains, arguments.port_cells]
+        (f"{path} does not exist" for path in [arguments.def_file, arguments.chains, arguments.port_cells,
+                                                arguments.used_spares]
          if path is not None and not path.is_file()), None)
     if problem:
         print(f"FAIL {problem}")
@@ -863,7 +923,8 @@ def main():
     settings = settings_from(values, SETTING_NAMES)
     chain_table = read_chain_table(arguments.chains) if arguments.chains else None
     port_table = port_cells.read_table(arguments.port_cells) if arguments.port_cells else None
-    checker = Checker(design, masters, sites, settings, chain_table, port_table)
+    used_spares = read_used_spares(arguments.used_spares) if arguments.used_spares else None
+    checker = Checker(design, masters, sites, settings, chain_table, port_table, used_spares)
     pending = read_pending(arguments.pending)
 
     passed = failed = 0
