@@ -54,13 +54,16 @@ proc loads {net} {
   expr {$count + [llength [$net getBTerms]]}
 }
 
-# A net with the same value and room for one more load: the net itself or a buffered copy of it
+# A net with the same value and room for one more load. A buffered copy comes first, so that the new load
+# stays off the register's own output, which drives the released paths (the final drop's read path from
+# access_address[3] lost 0.18 ns to a branch on it).
 proc tap {net} {
   set queue [list $net]
+  set copies {}
   while {[llength $queue]} {
     set queue [lassign $queue candidate]
     if {[loads $candidate] < $::max_fanout} {
-      return $candidate
+      lappend copies $candidate
     }
     foreach iterm [$candidate getITerms] {
       set master [[$iterm getInst] getMaster]
@@ -69,7 +72,13 @@ proc tap {net} {
       }
     }
   }
-  error "eco: no copy of [$net getName] has room for a load"
+  if {![llength $copies]} {
+    error "eco: no copy of [$net getName] has room for a load"
+  }
+  if {[llength $copies] > 1 && [lindex $copies 0] eq $net} {
+    return [lindex $copies 1]
+  }
+  return [lindex $copies 0]
 }
 
 # The complement of a net: an inverter that already drives it and has room, or a spare inverter
