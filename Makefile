@@ -356,12 +356,13 @@ PLACED_DEF := $(FLOW_DIR)/2_2_scan_stitch.def
 CHECK_DIR := $(BUILD)/checks
 CI_STEPS := ci-signoff bench-checks gpl equiv early check-floorplan check-floorplan-fails fourstate fourstate-fails \
   scanshift-placed scanshift-fails-placed \
-  edch:ci-signoff edch:bench-checks edch:gpl edch:equiv edch:early edch:check-floorplan
+  edch:ci-signoff edch:bench-checks edch:gpl edch:equiv edch:early edch:check-floorplan \
+  mr1:ci-bench edch_mr1:ci-bench
 
-.PHONY: ci ci-signoff mutants signoff readme-picture bench bench-checks early check-floorplan check-floorplan-fails
+.PHONY: ci ci-bench ci-signoff mutants signoff readme-picture bench bench-checks early check-floorplan check-floorplan-fails
 
-# Every step runs even after one has failed, so that one CI run reports them all. A step named edch:STEP
-# runs STEP on the final drop. Steps that read the placed layout are counted as failed, without a second
+# Every step runs even after one has failed, so that one CI run reports them all. A step named REVISION:STEP
+# runs STEP on that revision (edch, mr1 or edch_mr1). Steps that read the placed layout are counted as failed, without a second
 # attempt at the flow, once that revision's gpl has failed. A failing own check whose name stands in
 # signoff/pending is open, and one that passes must leave it.
 CI_AFTER_GPL := equiv early check-floorplan scanshift-placed scanshift-fails-placed
@@ -379,7 +380,7 @@ ci:
 	@passed=0; failed=0; open=0; failures=; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; started=$$(date +%s); \
-	  case $$step in edch:*) revision=edch; target=$${step#edch:}; gpl=edch:gpl;; \
+	  case $$step in *:*) revision=$${step%%:*}; target=$${step#*:}; gpl=$$revision:gpl;; \
 	    *) revision=base; target=$$step; gpl=gpl;; esac; \
 	  case " $$failures " in *" $$gpl "*) case " $(CI_AFTER_GPL) " in *" $$target "*) \
 	    echo "==== $$step not run: $$gpl failed"; failed=$$((failed + 1)); failures="$$failures $$step"; continue;; \
@@ -405,6 +406,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Metal revision 1 in CI: lock, design and bench. Its mutation check and coverage run in make signoff, since two
+# more mutation checks would take CI well past the 20 minutes that it aims at.
+ci-bench: sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+
 # The mutation check runs in CI too. make mutants repeats it with coverage, with CI's job count.
 ci-signoff: sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -417,24 +423,34 @@ readme-picture: $(REPORTS)/route.png
 	convert $(REPORTS)/route.png -resize 900x -colors 64 +dither \
 	  doc/images/layout$(if $(filter edch,$(REVISION)),_edch).png
 
-# Whole sign-off of both revisions: both layouts to GDS (the final drop's starts from the base's), the two
-# sign-off runs side by side, then the project's own checks of each. The final drop is signed off even when
-# the base's run fails. Each run writes its figures to runs/signoff.csv, which a release run then compares with.
+# Whole sign-off of the released pair and of metal revision 1 of each: the four layouts to GDS (the final
+# drop's starts from the base's final database, and each metal revision from its released one), then the released
+# pair's sign-off runs side by side, then the changed pair's, since four at once need more memory than the machine
+# has, and then the project's own checks of each. Every revision is signed off even when another's run fails.
+# Each run writes its figures to runs/signoff.csv, which a release run then compares with.
+SIGNOFF_PAIRS := base:quinag_pic,edch:quinag_pic_edch mr1:quinag_pic_mr1,edch_mr1:quinag_pic_edch_mr1
+
 signoff:
 	$(MAKE) --no-print-directory REVISION=base layout
 	$(MAKE) --no-print-directory REVISION=edch layout
+	$(MAKE) --no-print-directory REVISION=mr1 synth layout
+	$(MAKE) --no-print-directory REVISION=edch_mr1 synth layout
 	@mkdir -p build/signoff
 	status=0; \
-	  signoff run signoff/quinag_pic.toml -j 8 --record > build/signoff/base.log 2>&1 & base=$$!; \
-	  signoff run signoff/quinag_pic_edch.toml -j 8 --record > build/signoff/edch.log 2>&1 || status=1; \
-	  wait $$base || status=1; \
-	  cat build/signoff/base.log build/signoff/edch.log; \
-	  $(MAKE) --no-print-directory REVISION=base own-checks || status=1; \
-	  $(MAKE) --no-print-directory REVISION=edch own-checks || status=1; exit $$status
+	  for pair in $(SIGNOFF_PAIRS); do \
+	    first=$${pair%,*}; second=$${pair#*,}; \
+	    signoff run signoff/$${first#*:}.toml -j 8 --record > build/signoff/$${first%:*}.log 2>&1 & started=$$!; \
+	    signoff run signoff/$${second#*:}.toml -j 8 --record > build/signoff/$${second%:*}.log 2>&1 || status=1; \
+	    wait $$started || status=1; \
+	    cat build/signoff/$${first%:*}.log build/signoff/$${second%:*}.log; \
+	  done; \
+	  for revision in base edch mr1 edch_mr1; do \
+	    $(MAKE) --no-print-directory REVISION=$$revision own-checks || status=1; done; \
+	  exit $$status
 
 OWN_CHECKS := $(if $(RELEASED),check-floorplan-spare-fails,check-floorplan) check-floorplan-final \
   check-floorplan-scan-fails check-floorplan-port-fails fourstate scanshift scanshift-fails power-sources \
-  $(if $(filter edch edch_mr1,$(REVISION)),compare-frozen compare-frozen-fails)
+  $(if $(filter edch edch_mr1,$(REVISION)),compare-frozen compare-frozen-fails) $(if $(RELEASED),mask-list mask-list-fails)
 
 .PHONY: signoff-revision own-checks power-sources compare-frozen compare-frozen-fails
 signoff-revision: layout
@@ -469,6 +485,28 @@ compare-frozen-fails: $(BASE_FINAL_DEF)
 	@grep -q 'FAIL macro .*u_bank_sram.u_macro .* is at' $(CHECK_DIR)/moved_macro.log \
 	  || { cat $(CHECK_DIR)/moved_macro.log; echo "the frozen comparison failed for another reason"; exit 1; }
 	@echo "the frozen comparison rejected the moved macro, as it must"
+
+# Mask list of a metal revision against its released GDS: the masks that changed, with the shapes that differ
+# on each. It fails where a base layer or a held wiring layer differs, and must fail on a copy of the released
+# GDS with one cell moved by a site.
+MASK_HELD := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+
+.PHONY: mask-list mask-list-fails
+mask-list: $(FLOW_DIR)/6_final.gds $(RELEASED)/6_final.gds
+	$(PINNED) python3 scripts/mask_list.py --threads $(THREADS) --held $(MASK_HELD) --tsv $(REPORTS)/masks.tsv \
+	  $(RELEASED)/6_final.gds $(FLOW_DIR)/6_final.gds > $(REPORTS)/masks.txt; status=$$?; \
+	  cat $(REPORTS)/masks.txt; exit $$status
+
+mask-list-fails: $(RELEASED)/6_final.gds
+	@mkdir -p $(CHECK_DIR)/masks
+	$(PINNED) python3 scripts/mask_list_fails.py $(RELEASED)/6_final.gds $(CHECK_DIR)/masks
+	@if $(PINNED) python3 scripts/mask_list.py --threads $(THREADS) $(RELEASED)/6_final.gds $(CHECK_DIR)/masks/moved.gds \
+	  > $(CHECK_DIR)/masks/moved.log 2>&1; then \
+	  echo "the mask list passed a GDS with a cell moved"; exit 1; fi
+	@grep -q "^base .* changed" $(CHECK_DIR)/masks/moved.log \
+	  || { cat $(CHECK_DIR)/masks/moved.log; echo "the mask list failed for another reason"; exit 1; }
+	@grep "^base .* changed\|moved" $(CHECK_DIR)/masks/moved.log | head -5
+	@echo "the mask list rejected the GDS with a cell moved, as it must"
 
 bench: sources
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
