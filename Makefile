@@ -328,6 +328,17 @@ $(REPORTS)/route.png: $(STAMPS)/route_picture.sha
 	$(PINNED) $(GDS_TOOL) -b -r flow/route_picture.py -rd gds_file=$(FLOW_DIR)/6_final.gds -rd png_file=$@ \
 	  > $(FLOW_DIR)/logs/route_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/route_picture.log; exit 1; }
 
+ifdef RELEASED
+# The change over its area, from the merged GDS files before fill
+final: $(REPORTS)/change.png
+
+$(REPORTS)/change.png: $(FLOW_DIR)/6_final.gds $(RELEASED)/6_final.gds flow/mr1_picture.py
+	$(PINNED) $(GDS_TOOL) -b -r flow/mr1_picture.py -rd released_file=$(RELEASED)/6_merged.gds \
+	  -rd changed_file=$(FLOW_DIR)/6_merged.gds -rd def_file=$(FLOW_DIR)/6_final.def \
+	  -rd spares_file=$(FLOW_DIR)/eco_spares.tsv -rd png_file=$@ \
+	  > $(FLOW_DIR)/logs/change_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/change_picture.log; exit 1; }
+endif
+
 layout: gds final
 
 # Equivalence of the last netlist of the CI flow with the RTL
@@ -421,7 +432,8 @@ mutants: sources
 # The routed layout's picture for the documents, scaled down and reduced to 64 colours
 readme-picture: $(REPORTS)/route.png
 	convert $(REPORTS)/route.png -resize 900x -colors 64 +dither \
-	  doc/images/layout$(if $(filter edch,$(REVISION)),_edch).png
+	  doc/images/layout$(if $(filter-out base,$(REVISION)),_$(REVISION)).png
+	$(if $(RELEASED),convert $(REPORTS)/change.png -resize 900x -colors 64 +dither doc/images/change_$(REVISION).png)
 
 # Whole sign-off of the released pair and of metal revision 1 of each: the four layouts to GDS (the final
 # drop's starts from the base's final database, and each metal revision from its released one), then the released
@@ -671,11 +683,14 @@ VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
 VIEW_SDC := constraints/views.sdc
 FLOW_ENV += VIEW_DIR='$(VIEW_DIR)' VIEW_REVISION='$(REVISION)' VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_SDC='$(VIEW_SDC)'
 
-.PHONY: views views-revision views-check-fails pin-order-compare pin-order-fails abstract-check-fails
+.PHONY: views views-revision views-check-fails pin-order-compare pin-order-fails abstract-check-fails \
+  views-release-compare
 
 views:
 	$(MAKE) --no-print-directory REVISION=base views-revision
 	$(MAKE) --no-print-directory REVISION=edch views-revision
+	$(MAKE) --no-print-directory REVISION=mr1 views-revision views-release-compare
+	$(MAKE) --no-print-directory REVISION=edch_mr1 views-revision views-release-compare
 	$(MAKE) --no-print-directory pin-order-compare pin-order-fails views-check-fails abstract-check-fails
 
 views-revision: $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).pins.tsv \
@@ -748,6 +763,24 @@ $(VIEW_DIR)/check/compare_$(1).txt: $(VIEW_DIR)/check/block_$(1).tsv $(VIEW_DIR)
 	@mv $$@.new $$@ && tail -1 $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rule,$(corner))))
+
+# A metal revision must offer the chip its release's abstract and pins: every pin and the obstructions of the LEF
+# equal, in any order, and the pin order table equal. A copy of the released abstract with its shapes moved by one
+# track must be rejected.
+RELEASED_VIEWS := $(if $(RELEASED),$(dir $(RELEASED))views)
+
+views-release-compare: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).pins.tsv scripts/compare_lef.py
+	python3 scripts/compare_pin_order.py $(RELEASED_VIEWS)/$(TOP).pins.tsv $(VIEW_DIR)/$(TOP).pins.tsv
+	python3 scripts/compare_lef.py $(RELEASED_VIEWS)/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
+	@mkdir -p $(CHECK_DIR)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  open(sys.argv[2], "w").write(re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", \
+	    lambda m: f"RECT {m[1]} {float(m[2]) + 0.42:.3f} {m[3]} {float(m[4]) + 0.42:.3f} ;", text))' \
+	  $(RELEASED_VIEWS)/$(TOP).lef $(CHECK_DIR)/moved_release.lef
+	@if python3 scripts/compare_lef.py $(RELEASED_VIEWS)/$(TOP).lef $(CHECK_DIR)/moved_release.lef \
+	  > $(CHECK_DIR)/moved_release.log; then echo "the abstract comparison passed a moved abstract"; exit 1; fi
+	@tail -1 $(CHECK_DIR)/moved_release.log
+	@echo "the abstract comparison rejected the released abstract moved by one track, as it must"
 
 # The slow corner's view against the block timed at the fast corner must fail.
 views-check-fails: $(VIEW_DIR)/check/block_fast.tsv $(VIEW_DIR)/check/model_slow.tsv
