@@ -420,6 +420,124 @@ locked limits. Its findings were fixed for release 1.1, in the order of the rows
      - ``runs/r23_release_1_1.rst``, ``runs/r24_release_1_1_rerun.rst``, ``runs/r25_mutation_analysis.rst`` and
        the CI runs recorded there
 
+Review of metal revision 1's plan
+=================================
+
+The plan of metal revision 1, a functional change in the metal layers alone on release 1.1's routed databases
+(specification, "Metal revision 1: cancellation off"), was reviewed against the requirements and the block as
+built, by reading. It found no fault in the E-DCH flag, each reset alone, the first access after a reset, a write
+in the commit cycle or a commit in the completing cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - Suppressing ``clean_start`` leaves the sequencer in ``CLEANING`` for good. Gating the ``DRAIN`` decision
+       reads a copy that an early commit during window 1's drain has reloaded: slot ``k`` committed 30,000 cycles
+       after its end with the bit clear, the bit then set and slot ``k + 1`` committed in the drain leaves slot
+       ``k``'s finished window 1 uncleaned (2,560 samples), or cleans a cancelled one.
+     - Serious
+     - The bit is decided when each window starts, where the has-user flag is loaded, so a cancelled window takes
+       the existing path of a window without an enabled user.
+     - Cases ``mr1_cancel`` and ``mr1_drain`` (abandoning commits at 11 offsets around window 1's drain, the bit
+       changed between the commits); a copy that decides at ``DRAIN`` fails ``mr1_drain`` in both revisions
+       (``tests/README.rst``)
+   * - MR-2
+     - The flow's ECO stage routes each changed net again on Metal2 to Metal5, the router moves neighbours and
+       clock trunks, lowering the top layer stops at old guides, and a moved Metal4 shape moves the fill, so the
+       masks from Via3 up would change.
+     - Serious
+     - New nets and nets that lost a pin (wired on Metal1 to Metal3 alone) are routed whole, and each net that
+       gained pins gets a branch, in a scratch session from the DEF with every other net held as special wiring
+       and Metal3 as the top layer. The splice adds the branches to the released wiring.
+     - ``frozen`` in both changed revisions' sign-off (Via3 to TopMetal1 held) and the mask list: Via1, Metal2,
+       Via2 and Metal3 change (``runs/r27_metal_revision_1.rst``)
+   * - MR-3
+     - The floorplan check's spare rule wants tied inputs and open outputs, and its scan rule the released
+       stitching, so the changed revisions fail ``make signoff``.
+     - Medium
+     - The change script writes the used spares and the new chain order, and for the changed revisions the check
+       accepts exactly those spares and chains, still failing on a wired spare that the list does not name.
+     - ``make check-floorplan-final`` and ``check-floorplan-spare-fails`` on both changed revisions
+   * - MR-4
+     - Four whole sign-offs side by side need about 50 GB against the machine's 47.
+     - Medium
+     - ``make signoff`` runs the released pair and then the changed pair.
+     - ``runs/r28_release_1_2.rst``
+
+The change's own requirements, each with its check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - Link tests that disable every user to stop the cleaning lose every state-valid bit, so cleaning comes back
+       only at each user's next frame start, up to 15 slots later.
+     - Medium
+     - ``CONTROL.CANCEL_OFF`` at ``0x12C``, sampled at each commit, cancels the cleaning of whole slots;
+       ``PARAMETERS`` [15:13] reads the metal revision. Specification, interface and model first.
+     - Model tests; cases ``mr1_cancel``, ``mr1_resets``
+   * - MC-2
+     - The released RTL and bench are frozen, so the change must not touch them.
+     - Medium
+     - ``eco/mr1/rtl.patch`` and ``tb.patch`` apply without fuzz to both revisions' sources; the cases were
+       written from the specification by another author than the patch's.
+     - Both changed revisions' bench (12 runs, workload figures unchanged), coverage, bound unit checks and
+       mutation check; the new cases fail on the released RTL and on two broken copies
+   * - MC-3
+     - A change made by the flow's own stages adds, moves or resizes cells and remakes every mask.
+     - Serious
+     - Spares wired in by query, four D pins moved by metal, only the touched nets routed; clocks from leaves
+       under the fanout limit; both flops joined to chains by metal.
+     - ``frozen`` (0 cells added, removed, moved or resized), router check, scan shift through every chain,
+       ``runs/r27_metal_revision_1.rst``
+   * - MC-4
+     - A changed revision signed off against the wrong reference or the released limits' copy would hide a fault.
+     - Medium
+     - Own configurations with the locked limits, goals of the change, ``[frozen]`` against release 1.1 and
+       equivalence with the synthesized patched RTL.
+     - ``equiv`` and ``frozen`` pass on both; the whole sign-offs of r28
+   * - MC-5
+     - The chip team may hold base-layer masks, so a base layer must not change.
+     - Serious
+     - The mask list compares each changed GDS with its released GDS and fails on a base layer or a held layer.
+     - ``make mask-list`` and ``mask-list-fails`` (a copy with one cell moved by a site is rejected)
+   * - MC-6
+     - A changed revision's views could offer the chip another abstract or pin order.
+     - Medium
+     - ``make views`` builds the changed revisions' views and compares abstract and pin order with the release's.
+     - ``views-release-compare`` (a released abstract moved by one track is rejected)
+   * - MC-7
+     - The fill is not in the extraction, and the fast corner's hold margin is about 61 ps.
+     - Medium
+     - Measured once on the base with the fill extracted as grounded metal: hold stays +0.061 ns, and above
+       +0.024 ns under a per-net bound, so no metal fix was needed.
+     - ``runs/r26_fill_timing.rst``
+   * - MC-8
+     - CI would not see the changed revisions' bench.
+     - Minor
+     - CI runs lock, design and bench for both changed revisions; their mutation checks run in ``make signoff``,
+       since two more would take CI well past 20 minutes.
+     - CI steps ``mr1:ci-bench`` and ``edch_mr1:ci-bench``
+   * - MC-9
+     - Release 1.2 must rebuild release 1.1 byte for byte and sign off all four revisions from a clean checkout.
+     - Medium
+     - ``make signoff`` builds the four and signs them off in pairs; ``signoff run --release`` judges each changed
+       revision.
+     - ``runs/r28_release_1_2.rst``
+
 Known weaknesses
 ================
 

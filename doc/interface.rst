@@ -199,10 +199,10 @@ to                                     ``w`` of user ``u``
 ========= ===================== ====== =========================================================================
 
 A write to ``USER_ENABLE*`` takes effect at the next commit, when the sequencer samples the bits. Clearing a user's
-enable also clears its state-valid bit, and setting it leaves the bit clear, so the user is cleaned from its next frame
-start. In the final drop the commit that disables a user also clears its E-DCH valid flag. The base answers
-``0x124`` and ``0x128`` with SLVERR, as every address that it does not list. Release 1.1's layouts answer ``0x12C`` with SLVERR too. The user table window covers all 256
-words of the SRAM, users above ``USERS`` included.
+enable also clears its state-valid bit, and setting it leaves the bit clear, so the user is cleaned from its next
+frame start. In the final drop the commit that disables a user also clears its E-DCH valid flag. The base answers
+``0x124`` and ``0x128`` with SLVERR, as every address that it does not list. Release 1.1's layouts answer ``0x12C``
+with SLVERR too. The user table window covers all 256 words of the SRAM, users above ``USERS`` included.
 
 Where requests meet
 -------------------
