@@ -732,3 +732,47 @@ integration notes, and run r11 re-closed the base on them.
        first slot only. The case ``edch_far_delays`` (commit ``2a947a9``) starts passes early enough in that slot
        and fails with the mutant on.
      - ``runs/r19_edch_survivor31.rst``, ``runs/r20_edch_survivor31_case.rst``
+   * - 18
+     - Metal revision 1's cases accept either outcome, word by word, for a ``CONTROL`` write 4 to 18 cycles before
+       a commit, so a slot that leaves some words cleaned and others as received would pass them.
+     - Minor
+     - Open. The specification allows either outcome per commit, not per word.
+     - Case ``mr1_cancel``
+   * - 19
+     - No case covers the E-DCH valid flags and records in a cancelled slot, an ignored commit (which samples
+       nothing) or a commit for a slot that was not processed (which samples the bit). The RTL samples the bit only
+       on an accepted commit, beside the enable bits, and the flags follow the passes, not the cleaning.
+     - Minor
+     - Open; covered by reading the patch only.
+     - ``eco/mr1/rtl.patch``
+   * - 20
+     - With metal revision 1's cases the final drop's bench runs take 34.6 to 38.8 s of the 40 s that the design
+       file allows, the longer under a machine load of about 11.
+     - Minor
+     - Open. The released final drop's runs take about 31.5 s.
+     - Both changed revisions' ``bench`` in the sign-off
+   * - 21
+     - Metal revision 1's mutation draw holds no mutant of the change, only the released revisions' survivors, so
+       it says nothing about the new cases.
+     - Minor
+     - Open. The new cases fail on the released RTL, on a copy that ignores the bit and on one that decides it at
+       ``DRAIN``.
+     - ``tests/README.rst``, Metal revision 1
+   * - 22
+     - The change's decode loads the register file's address bits, and the final drop's read path from
+       ``access_address[3]`` to ``core_read_data[31]`` lost 133 ps (+0.954 ns against +1.087 ns).
+     - Minor
+     - The new loads go on buffered copies where one has room; the rest is left, the path meets timing.
+     - ``runs/r27_metal_revision_1.rst``
+   * - 23
+     - In the final drop's change one branch joins its net's old wiring twice, which leaves a loop of one net that
+       the router's check does not count.
+     - Minor
+     - Open.
+     - ``check_wiring`` in ``flow/mr1_final.tcl`` (1 fault, a loop)
+   * - 24
+     - The change reads one net of each released netlist by its synthesized name (the read term of ``PARAMETERS``
+       in ``s_axi_rdata``), which another synthesis of the same RTL would name otherwise.
+     - Minor
+     - The name is in ``eco/mr1/nets_*.tcl`` with what it is, and the equivalence check proves the change.
+     - ``equiv`` of both changed revisions
