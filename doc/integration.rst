@@ -348,6 +348,49 @@ The decoder writes a subframe's decision as one code 3 field with ``dec_slot`` =
 specification gives (section Final drop: E-DPCCH). The base ignores that write, so one decoder serves either
 revision. Codes 4 and 5 are ignored by both.
 
+Metal revision 1
+================
+
+Metal revision 1 adds ``CONTROL`` at ``0x12C``, whose bit ``CANCEL_OFF`` stops the cleaning of whole slots while
+every user's state runs on (specification, "Metal revision 1: cancellation off"), to both revisions in the metal
+layers alone. It is built as ``REVISION=mr1`` from the base and ``REVISION=edch_mr1`` from the final drop, on each
+one's release 1.1 routed database. Outline, pins, pin order, cells and their places, the fill cells, and every layer
+below Metal1 and above Metal3 stay as released, so a chip that holds release 1.1's base-layer masks of either
+revision needs new masks for these layers alone:
+
+============ ============================ ============================
+Mask         Base: polygons of the XOR    Final drop: polygons of the
+             (shapes that differ)         XOR (shapes that differ)
+============ ============================ ============================
+Via1         83                           78
+Metal2       589 (1,838)                  473 (1,604)
+Via2         521                          523
+Metal3       331 (904)                    304 (964)
+============ ============================ ============================
+
+``make REVISION=mr1 mask-list`` (or ``edch_mr1``) writes this list from the two GDS files
+(``reports/masks.txt``). It fails where a base layer, a cell's place or any layer from Via3 up differs, and
+``make mask-list-fails`` shows that it rejects a copy with one cell moved by a site. Metal1 does not change: the new
+vias' Metal1 lies on the cells' own pins.
+
+Software tells the layouts apart by ``PARAMETERS`` [15:13], the metal revision: 0 on release 1.1's layouts and 1 on
+metal revision 1's. Bit 12 still gives the revision. ``CONTROL`` answers SLVERR on release 1.1's layouts. The views
+of a changed revision have the same LEF abstract and pin order as its release (``make views`` checks both), and the
+same clock ports, resets and port budgets. Two scan chains of each revision are one flop longer, since the two new
+flops joined them by metal:
+
+============ ======================== ========================
+Chain        Base                     Final drop
+============ ======================== ========================
+3            751 (was 750)            808
+4            750                      810 (was 809)
+5            752 (was 751)            808
+6            750                      809 (was 808)
+============ ======================== ========================
+
+A test program must take the new chain lengths, which the changed build's ``reports/scan_chains.tsv`` lists. The
+netlist view holds the used spares wired in (``eco_spares.tsv`` of the build names them) and the others as before.
+
 Views
 =====
 
