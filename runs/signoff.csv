@@ -29,3 +29,33 @@ quinag_pic_edch,setup_slack_ns,1.08654
 quinag_pic_edch,synth_cells,35280
 quinag_pic_edch,timed_endpoints,27370
 quinag_pic_edch,wire_length_um,2.61672e+06
+quinag_pic_edch_mr1,bench_latency_samples,10240
+quinag_pic_edch_mr1,bench_slot_cycles,48109
+quinag_pic_edch_mr1,cell_area_um2,698798
+quinag_pic_edch_mr1,core_area_um2,3.40151e+06
+quinag_pic_edch_mr1,die_area_um2,3.48079e+06
+quinag_pic_edch_mr1,excepted_endpoints,2928
+quinag_pic_edch_mr1,exceptions,8
+quinag_pic_edch_mr1,hold_slack_ns,0.062779
+quinag_pic_edch_mr1,max_delays_ns,25
+quinag_pic_edch_mr1,period_ns,11.111
+quinag_pic_edch_mr1,power_mw,45.2541
+quinag_pic_edch_mr1,setup_slack_ns,0.954487
+quinag_pic_edch_mr1,synth_cells,35147
+quinag_pic_edch_mr1,timed_endpoints,27382
+quinag_pic_edch_mr1,wire_length_um,2.62696e+06
+quinag_pic_mr1,bench_latency_samples,10240
+quinag_pic_mr1,bench_slot_cycles,48109
+quinag_pic_mr1,cell_area_um2,640044
+quinag_pic_mr1,core_area_um2,3.40151e+06
+quinag_pic_mr1,die_area_um2,3.48079e+06
+quinag_pic_mr1,excepted_endpoints,2852
+quinag_pic_mr1,exceptions,8
+quinag_pic_mr1,hold_slack_ns,0.060524
+quinag_pic_mr1,max_delays_ns,25
+quinag_pic_mr1,period_ns,11.111
+quinag_pic_mr1,power_mw,43.8631
+quinag_pic_mr1,setup_slack_ns,1.74441
+quinag_pic_mr1,synth_cells,30995
+quinag_pic_mr1,timed_endpoints,25690
+quinag_pic_mr1,wire_length_um,2.4221e+06
