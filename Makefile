@@ -4,6 +4,8 @@ TOP := quinag_pic
 
 # Revision: base, or edch (the final drop). The final drop's RTL and bench are the base's with the patches
 # in eco/edch/ applied to a copy under build/edch/src/, and its layout starts from the base's final database.
+# mr1 and edch_mr1 are metal revision 1 of each, on their released layouts. lp and edch_lp are the low-power
+# layouts: metal revision 1's sources with eco/lp/rtl.patch applied last, laid out in full in the base's outline.
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD := build
@@ -37,9 +39,42 @@ ECO_PATCH_DIRS := eco/edch eco/mr1
 RELEASED := build/edch/flow
 RELEASED_REVISION := edch
 ECO_NETS := eco/mr1/nets_edch.tcl
+else ifeq ($(REVISION),lp)
+BUILD := build/lp
+DESIGN := eco/lp/design.json
+SOURCE_COPY := $(BUILD)/src
+BENCH_DIR := $(SOURCE_COPY)/tb
+SIGNOFF_CONFIG := signoff/quinag_pic_lp.toml
+ECO_PATCH_DIRS := eco/mr1 eco/lp
+BASE_FINAL_DB := build/flow/6_final.odb
+LOW_POWER := base
+else ifeq ($(REVISION),edch_lp)
+BUILD := build/edch_lp
+DESIGN := eco/lp/design_edch.json
+SOURCE_COPY := $(BUILD)/src
+BENCH_DIR := $(SOURCE_COPY)/tb
+SIGNOFF_CONFIG := signoff/quinag_pic_edch_lp.toml
+ECO_PATCH_DIRS := eco/edch eco/mr1 eco/lp
+BASE_FINAL_DB := build/flow/6_final.odb
+LOW_POWER := edch
 else
-$(error REVISION is base, edch, mr1 or edch_mr1, not $(REVISION))
+$(error REVISION is base, edch, mr1, edch_mr1, lp or edch_lp, not $(REVISION))
 endif
+
+# Stage scripts. The low-power layouts take scripts of their own for the stages that they change, so the
+# released layouts' stages keep every input.
+GPL_SCRIPT := flow/global_place.tcl
+PLACE_SCRIPT := flow/detail_place.tcl
+CTS_SCRIPT := flow/clock_tree.tcl
+LP_FLOW =
+ifdef LOW_POWER
+GPL_SCRIPT := flow/lp_global_place.tcl
+PLACE_SCRIPT := flow/lp_detail_place.tcl
+CTS_SCRIPT := flow/lp_clock_tree.tcl
+LAYOUT_PROCS_LP := tools/layout_procs_lp.tcl
+LP_FLOW = flow/lp_settings.tcl flow/lp_trees.tcl flow/lp_sram_registers.tcl $(LAYOUT_PROCS_LP)
+endif
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 STAMPS := $(FLOW_DIR)/stamps
@@ -96,6 +131,7 @@ FLOW_ENV := FLOW_TOP='$(TOP)' FLOW_DIR='$(FLOW_DIR)' FLOW_NETLIST='$(SYNTH_DIR)/
   FLOW_RCX='$(EXTRACTION_RULES)' FLOW_TOOL_SETUP='$(LAYOUT_SETUP)' FLOW_TOOL_PROCS='$(LAYOUT_PROCS)' \
   FLOW_BASE_DB='$(BASE_FINAL_DB)' FLOW_BASE_FLOORPLAN='$(FLOW_DIR)/base_floorplan.def'
 FLOW_ENV += $(if $(RELEASED),ECO_NETS='$(ECO_NETS)' RELEASED_DIR='$(RELEASED)')
+FLOW_ENV += $(if $(LOW_POWER),FLOW_TOOL_PROCS_LP='$(LAYOUT_PROCS_LP)')
 
 .PHONY: all synth counts floorplan gpl place cts grt route eco gds final layout equiv picture clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -154,17 +190,17 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(KIT_VIEWS) flow/settings
 endif
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),))
 
-GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/global_place.tcl \
+GPL_INPUTS := $(FLOW_DIR)/1_3_grid.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) $(GPL_SCRIPT) $(LP_FLOW) \
   flow/port_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
   flow/checks.tcl flow/density.tcl
 $(eval $(call stamp,gpl,$(GPL_INPUTS),))
 
-PLACE_INPUTS := $(FLOW_DIR)/2_2_scan_stitch.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) flow/detail_place.tcl \
+PLACE_INPUTS := $(FLOW_DIR)/2_2_scan_stitch.odb $(FUNC_SDC) $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) $(PLACE_SCRIPT) $(LP_FLOW) \
   flow/timing_report.tcl
 $(eval $(call stamp,place,$(PLACE_INPUTS),))
 
 CTS_INPUTS := $(FLOW_DIR)/3_detail_place.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) \
-  flow/clock_tree.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/corner_report.tcl
+  $(CTS_SCRIPT) $(LP_FLOW) flow/clock_arrival.tcl flow/clock_report.tcl flow/corner_report.tcl
 $(eval $(call stamp,cts,$(CTS_INPUTS),))
 
 GRT_INPUTS := $(FLOW_DIR)/4_2_cts_repair.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) \
@@ -231,13 +267,13 @@ $(FLOW_DIR)/1_3_grid.odb: $(STAMPS)/floorplan.sha
 gpl: $(FLOW_DIR)/2_2_scan_stitch.odb
 
 $(FLOW_DIR)/2_2_scan_stitch.odb: $(STAMPS)/gpl.sha
-	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/logs/2_global_place.log)
+	$(call layout,$(GPL_SCRIPT),$(FLOW_DIR)/logs/2_global_place.log)
 
 # Detailed placement and the placed timing report
 place: $(FLOW_DIR)/3_detail_place.odb
 
 $(FLOW_DIR)/3_detail_place.odb: $(STAMPS)/place.sha
-	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/logs/3_detail_place.log)
+	$(call layout,$(PLACE_SCRIPT),$(FLOW_DIR)/logs/3_detail_place.log)
 
 $(FLOW_DIR)/3_detail_place.def: $(FLOW_DIR)/3_detail_place.odb
 
@@ -245,7 +281,7 @@ $(FLOW_DIR)/3_detail_place.def: $(FLOW_DIR)/3_detail_place.odb
 cts: $(FLOW_DIR)/4_2_cts_repair.odb
 
 $(FLOW_DIR)/4_2_cts_repair.odb: $(STAMPS)/cts.sha
-	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/logs/4_clock_tree.log)
+	$(call layout,$(CTS_SCRIPT),$(FLOW_DIR)/logs/4_clock_tree.log)
 
 # Global routing with timing and antenna repair
 grt: $(FLOW_DIR)/5_1_global_route.odb
@@ -368,13 +404,15 @@ CHECK_DIR := $(BUILD)/checks
 CI_STEPS := ci-signoff bench-checks gpl equiv early check-floorplan check-floorplan-fails fourstate fourstate-fails \
   scanshift-placed scanshift-fails-placed \
   edch:ci-signoff edch:bench-checks edch:gpl edch:equiv edch:early edch:check-floorplan \
-  mr1:ci-bench edch_mr1:ci-bench
+  mr1:ci-bench edch_mr1:ci-bench \
+  lp:ci-bench lp:gpl lp:equiv lp:early lp:check-floorplan lp:lockstep \
+  edch_lp:ci-bench edch_lp:gpl edch_lp:equiv edch_lp:early edch_lp:check-floorplan edch_lp:lockstep
 
 .PHONY: ci ci-bench ci-signoff mutants signoff readme-picture bench bench-checks early check-floorplan check-floorplan-fails
 
 # Every step runs even after one has failed, so that one CI run reports them all. A step named REVISION:STEP
-# runs STEP on that revision (edch, mr1 or edch_mr1). Steps that read the placed layout are counted as failed, without a second
-# attempt at the flow, once that revision's gpl has failed. A failing own check whose name stands in
+# runs STEP on that revision (edch, mr1, edch_mr1, lp or edch_lp). Steps that read the placed layout are counted as
+# failed, without a second attempt at the flow, once that revision's gpl has failed. A failing own check whose name stands in
 # signoff/pending is open, and one that passes must leave it.
 CI_AFTER_GPL := equiv early check-floorplan scanshift-placed scanshift-fails-placed
 CI_PENDABLE := fourstate
@@ -417,8 +455,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Metal revision 1 in CI: lock, design and bench. Its mutation check and coverage run in make signoff, since two
-# more mutation checks would take CI well past the 20 minutes that it aims at.
+# Metal revision 1 and the low-power layouts in CI: lock, design and bench. Their mutation checks and coverage run
+# in make signoff, since more mutation checks would take CI well past the 20 minutes that it aims at.
 ci-bench: sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
 
@@ -435,42 +473,71 @@ readme-picture: $(REPORTS)/route.png
 	  doc/images/layout$(if $(filter-out base,$(REVISION)),_$(REVISION)).png
 	$(if $(RELEASED),convert $(REPORTS)/change.png -resize 900x -colors 64 +dither doc/images/change_$(REVISION).png)
 
-# Whole sign-off of the released pair and of metal revision 1 of each: the four layouts to GDS (the final
-# drop's starts from the base's final database, and each metal revision from its released one), then the released
-# pair's sign-off runs side by side, then the changed pair's, since four at once need more memory than the machine
-# has, and then the project's own checks of each. Every revision is signed off even when another's run fails.
-# Each run writes its figures to runs/signoff.csv, which a release run then compares with.
-SIGNOFF_PAIRS := base:quinag_pic,edch:quinag_pic_edch mr1:quinag_pic_mr1,edch_mr1:quinag_pic_edch_mr1
+# Whole sign-off of the revisions that go to new masks: the six layouts to GDS (the final drop's starts from the
+# base's final database, each metal revision from its released one, and the low-power layouts from the base's
+# outline), a check that the four released layouts equal release 1.2's, then metal revision 1's pair side by side
+# and the low-power pair, since four at once need more memory than the machine has, and then the project's own
+# checks of each. Every revision is signed off even when another's run fails. Each run writes its figures to
+# runs/signoff.csv, which a release run then compares with. signoff-release-1-1 reruns the superseded pair.
+SIGNOFF_PAIRS := mr1:quinag_pic_mr1,edch_mr1:quinag_pic_edch_mr1 lp:quinag_pic_lp,edch_lp:quinag_pic_edch_lp
+RELEASED_LAYOUTS := runs/release_1_2_layouts.sha256
 
+.PHONY: signoff-release-1-1 released-layouts signoff-pairs
 signoff:
 	$(MAKE) --no-print-directory REVISION=base layout
 	$(MAKE) --no-print-directory REVISION=edch layout
 	$(MAKE) --no-print-directory REVISION=mr1 synth layout
 	$(MAKE) --no-print-directory REVISION=edch_mr1 synth layout
+	$(MAKE) --no-print-directory REVISION=lp layout
+	$(MAKE) --no-print-directory REVISION=edch_lp layout
+	status=0; $(MAKE) --no-print-directory released-layouts || status=1; \
+	  $(MAKE) --no-print-directory signoff-pairs PAIRS='$(SIGNOFF_PAIRS)' || status=1; \
+	  for revision in mr1 edch_mr1 lp edch_lp; do \
+	    $(MAKE) --no-print-directory REVISION=$$revision own-checks || status=1; done; \
+	  exit $$status
+
+released-layouts:
+	sha256sum --check --strict $(RELEASED_LAYOUTS)
+
+signoff-release-1-1:
+	$(MAKE) --no-print-directory REVISION=base layout
+	$(MAKE) --no-print-directory REVISION=edch layout
+	status=0; $(MAKE) --no-print-directory signoff-pairs PAIRS='base:quinag_pic,edch:quinag_pic_edch' || status=1; \
+	  for revision in base edch; do $(MAKE) --no-print-directory REVISION=$$revision own-checks || status=1; done; \
+	  exit $$status
+
+signoff-pairs:
 	@mkdir -p build/signoff
 	status=0; \
-	  for pair in $(SIGNOFF_PAIRS); do \
+	  for pair in $(PAIRS); do \
 	    first=$${pair%,*}; second=$${pair#*,}; \
 	    signoff run signoff/$${first#*:}.toml -j 8 --record > build/signoff/$${first%:*}.log 2>&1 & started=$$!; \
 	    signoff run signoff/$${second#*:}.toml -j 8 --record > build/signoff/$${second%:*}.log 2>&1 || status=1; \
 	    wait $$started || status=1; \
 	    cat build/signoff/$${first%:*}.log build/signoff/$${second%:*}.log; \
 	  done; \
-	  for revision in base edch mr1 edch_mr1; do \
-	    $(MAKE) --no-print-directory REVISION=$$revision own-checks || status=1; done; \
 	  exit $$status
 
 OWN_CHECKS := $(if $(RELEASED),check-floorplan-spare-fails,check-floorplan) check-floorplan-final \
   check-floorplan-scan-fails check-floorplan-port-fails fourstate scanshift scanshift-fails power-sources \
-  $(if $(filter edch edch_mr1,$(REVISION)),compare-frozen compare-frozen-fails) $(if $(RELEASED),mask-list mask-list-fails)
+  $(if $(filter edch edch_mr1 lp edch_lp,$(REVISION)),compare-frozen compare-frozen-fails) \
+  $(if $(RELEASED),mask-list mask-list-fails) $(if $(LOW_POWER),lockstep lockstep-fails data-buffers tree-sizes reset-slews)
 
 .PHONY: signoff-revision own-checks power-sources compare-frozen compare-frozen-fails
 signoff-revision: layout
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record; status=$$?; $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
 
+# A low-power target that is missed stands in signoff/pending under REVISION-CHECK (no colon) with its best figure
+# and cause. Its check then counts as open, and one that passes while listed fails as stale.
 own-checks:
-	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	status=0; for check in $(OWN_CHECKS); do \
+	  listed=no; grep -q "^$(REVISION)-$$check[[:space:]]" signoff/pending 2> /dev/null && listed=yes; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    if [ $$listed = yes ]; then echo "==== $$check passed but stands in signoff/pending"; status=1; fi; \
+	  elif [ $$listed = yes ]; then echo "==== $$check open, as signoff/pending lists"; \
+	  else status=1; fi; \
+	done; exit $$status
 
 # The sign-off's feed points must be the crossings of the chip's grid with this layout's straps.
 power-sources: $(FLOW_DIR)/6_final.def
@@ -529,13 +596,107 @@ bench: sources
 bench-checks: sources
 	$(call bench_checks,$(BUILD)/bench_checks)
 
+# Lockstep comparison with metal revision 1
+# Every run of the locked bench is played into metal revision 1's RTL and into the low-power RTL, and every output
+# port must agree in every cycle. lockstep-fails plays the runs into a copy of the low-power sources whose passes
+# start one cycle late, which must fail with the first differing cycle and port named. A run's trace is kept with
+# the hash of its inputs, so lockstep-fails takes metal revision 1's traces from lockstep when nothing has changed.
+ifeq ($(REVISION),lp)
+LOCKSTEP_REFERENCE := mr1
+LOCKSTEP_REFERENCE_DESIGN := eco/mr1/design.json
+else ifeq ($(REVISION),edch_lp)
+LOCKSTEP_REFERENCE := edch_mr1
+LOCKSTEP_REFERENCE_DESIGN := eco/mr1/design_edch.json
+endif
+LOCKSTEP_DIR ?= $(BUILD)/lockstep
+LOCKSTEP_JOBS ?= 3
+LOCKSTEP_TIMEOUT_S ?= 300
+LOCKSTEP_LATE := tests/lockstep/late_pass.patch
+LOCKSTEP = python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE)=$(LOCKSTEP_REFERENCE_DESIGN) \
+  --candidate $(REVISION)=$(DESIGN) --trace-module tb/lockstep_trace.sv --simulate tools/lockstep_sim.sh \
+  --models $(FOURSTATE_MODELS) --jobs $(LOCKSTEP_JOBS) --timeout $(LOCKSTEP_TIMEOUT_S) --work $(LOCKSTEP_DIR)
+
+.PHONY: lockstep lockstep-fails lockstep-reference
+
+lockstep-reference:
+	@$(if $(LOCKSTEP_REFERENCE),true,echo "lockstep runs with REVISION=lp or REVISION=edch_lp"; exit 1)
+	$(MAKE) --no-print-directory REVISION=$(LOCKSTEP_REFERENCE) sources
+
+lockstep: sources lockstep-reference
+	$(PINNED) $(LOCKSTEP)
+
+lockstep-fails: sources lockstep-reference
+	@mkdir -p $(LOCKSTEP_DIR)
+	@if $(PINNED) $(LOCKSTEP) --patch $(LOCKSTEP_LATE) --patch-root $(SOURCE_COPY) --stop-at-difference \
+	  > $(LOCKSTEP_DIR)/late_pass.log 2>&1; then \
+	  echo "the lockstep comparison passed a copy whose passes start a cycle late"; exit 1; fi
+	@grep -q 'FAILED, differs at cycle' $(LOCKSTEP_DIR)/late_pass.log \
+	  && ! grep 'FAILED' $(LOCKSTEP_DIR)/late_pass.log | grep -v -q 'differs at cycle' \
+	  || { tail -20 $(LOCKSTEP_DIR)/late_pass.log; echo "the lockstep comparison failed for another reason"; exit 1; }
+	@grep 'FAILED, differs at cycle' $(LOCKSTEP_DIR)/late_pass.log
+	@echo "the lockstep comparison found the passes a cycle late, as it must"
+
+# Power and added cells of a routed layout, and its reset nets
+# make breakdown reads the final layout and its sign-off's outputs and builds neither. A metal revision has no
+# stages of its own before its ECO, so its cells are dated by its released layout's stages.
+BREAKDOWN_DIR ?= $(REPORTS)/breakdown
+BREAKDOWN_SIGNOFF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+BREAKDOWN_SPEF ?= $(wildcard $(BREAKDOWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef)
+BREAKDOWN_PLACED := $(if $(RELEASED),$(RELEASED),$(FLOW_DIR))
+BREAKDOWN_STAGES := $(foreach stage,2_1_global_place 2_2_scan_stitch 3_detail_place 4_1_cts 4_2_cts_repair \
+  5_1_global_route 5_3_fill 6_1_hold 6_final,$(BREAKDOWN_PLACED)/$(stage).def) \
+  $(if $(RELEASED),$(FLOW_DIR)/6_1_eco_netlist.def)
+BREAKDOWN_INPUTS := $(BREAKDOWN_PLACED)/1_3_grid.def $(BREAKDOWN_STAGES) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb \
+  $(BREAKDOWN_SIGNOFF)/report.json $(BREAKDOWN_SIGNOFF)/power/instances.tsv
+
+.PHONY: breakdown
+breakdown: FLOW_ENV += RESET_SLEW_FILE='$(BREAKDOWN_DIR)/reset_slew.tsv' RESET_SPEF='$(BREAKDOWN_SPEF)'
+breakdown:
+	@for file in $(BREAKDOWN_INPUTS); do test -f $$file \
+	  || { echo "breakdown: no $$file; build the layout and run its sign-off first"; exit 1; }; done
+	@mkdir -p $(BREAKDOWN_DIR)
+	$(PINNED) python3 scripts/added_cells.py $(FLOW_DIR)/6_final.def --before $(BREAKDOWN_PLACED)/1_3_grid.def \
+	  $(foreach def,$(BREAKDOWN_STAGES),--stage $(def)) --title $(REVISION) \
+	  --cells $(BREAKDOWN_DIR)/added_cells.tsv > $(BREAKDOWN_DIR)/added_cells.txt
+	$(PINNED) python3 scripts/power_breakdown.py $(BREAKDOWN_SIGNOFF) --def $(FLOW_DIR)/6_final.def \
+	  --added $(BREAKDOWN_DIR)/added_cells.tsv --title $(REVISION) > $(BREAKDOWN_DIR)/power.txt
+	$(call layout,flow/reset_report.tcl,$(BREAKDOWN_DIR)/reset_report.log)
+	$(PINNED) python3 scripts/reset_nets.py $(FLOW_DIR)/6_final.def $(BREAKDOWN_DIR)/reset_slew.tsv \
+	  --title $(REVISION) > $(BREAKDOWN_DIR)/reset_nets.txt
+	@cat $(BREAKDOWN_DIR)/added_cells.txt $(BREAKDOWN_DIR)/power.txt $(BREAKDOWN_DIR)/reset_nets.txt
+
+# Targets of the low-power layouts, from the final layout: buffers and inverters that layout added on data nets at
+# most half of release 1.1's count for the same revision (runs/r29_power_breakdown.rst), the scan-enable and reset
+# trees within 25% of the fewest buffers that the fanout limit of 8 allows, and every reset pin's slew at the slow
+# corner at most 0.3 ns with no string of single buffers. The slews read the sign-off's parasitics where its run
+# has written them, and the layout's own extraction otherwise.
+DATA_BUFFERS_MAX_base := 2229
+DATA_BUFFERS_MAX_edch := 2312
+TARGET_DIR := $(REPORTS)/targets
+ADDED_CELLS = python3 scripts/added_cells.py $(FLOW_DIR)/6_final.def --before $(FLOW_DIR)/1_3_grid.def \
+  --title $(REVISION) --cells $(TARGET_DIR)/added_cells.tsv
+
+.PHONY: data-buffers tree-sizes reset-slews
+data-buffers tree-sizes: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(TARGET_DIR)
+	$(ADDED_CELLS) $(if $(filter data-buffers,$@),--max-data-buffers $(DATA_BUFFERS_MAX_$(LOW_POWER)),\
+	  --max-tree-ratio 1.25) > $(TARGET_DIR)/$@.txt; status=$$?; sed -n '1,22p;/^# Buffer trees/,/^$$/p;/^FAIL/p' \
+	  $(TARGET_DIR)/$@.txt; exit $$status
+
+reset-slews: FLOW_ENV += RESET_SLEW_FILE='$(TARGET_DIR)/reset_slew.tsv' RESET_SPEF='$(BREAKDOWN_SPEF)'
+reset-slews: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(TARGET_DIR)
+	$(call layout,flow/reset_report.tcl,$(TARGET_DIR)/reset_report.log)
+	python3 scripts/reset_nets.py $(FLOW_DIR)/6_final.def $(TARGET_DIR)/reset_slew.tsv --title $(REVISION) --check \
+	  > $(TARGET_DIR)/reset_nets.txt; status=$$?; cat $(TARGET_DIR)/reset_nets.txt; exit $$status
+
 $(PLACED_DEF): $(FLOW_DIR)/2_2_scan_stitch.odb
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --revision $(REVISION) --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --revision $(FLOORPLAN_REVISION) --settings flow/settings.tcl \
 	  --port-cells $(REPORTS)/port_registers.txt $(PLACED_DEF)
 
 # A small DEF with a sample pin on the east edge must be rejected with the pin named.
@@ -553,7 +714,7 @@ check-floorplan-fails:
 .PHONY: check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails
 # The metal revisions keep every released cell, so the floorplan check takes the released revision's targets
 # and port table, with the spares and the chain order that the ECO script wrote.
-FLOORPLAN_REVISION := $(or $(RELEASED_REVISION),$(REVISION))
+FLOORPLAN_REVISION := $(or $(RELEASED_REVISION),$(LOW_POWER),$(REVISION))
 PORT_TABLE := $(or $(RELEASED),$(FLOW_DIR))/reports/port_registers.txt
 ECO_SPARES := $(if $(RELEASED),$(FLOW_DIR)/eco_spares.tsv)
 

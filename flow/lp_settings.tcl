@@ -1,0 +1,24 @@
+# Settings of the low-power layouts, over the released ones
+
+source [file dirname [info script]]/settings.tcl
+source $::env(FLOW_TOOL_PROCS_LP)
+
+# Designed trees
+# The synchronized resets, scan enable and test mode get buffer trees built by query (flow/lp_trees.tcl),
+# full to the kit's fanout limit of 8 at every level. Leaf buffers drive 8 reset or scan-enable pins of a
+# cluster; the sizes go by the span of the cluster in microns, and the upper levels drive 8 buffers apart.
+set tree_fanout 8
+set tree_ports {scan_en test_mode}
+set tree_buffer_sizes {
+  {100 sg13g2_buf_2 250 sg13g2_buf_4 100000 sg13g2_buf_8}
+  {300 sg13g2_buf_4 800 sg13g2_buf_8 100000 sg13g2_buf_16}
+}
+set tree_nets {}
+
+# Clock tree
+# Leaves span up to 120 um so that most drive 8 flops, and the tree aims at 0.10 ns of slew at the clock
+# pins, well inside sign-off's 0.15 ns, with buf_2 allowed where a leaf's load is small.
+set clock_power_cluster_diameter 150
+set clock_max_slew 0.10
+set clock_leaf_buffer sg13g2_buf_4
+set clock_power_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
