@@ -591,10 +591,19 @@ bench: sources
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
 # The bench's runs again with the unit checks bound into the design. They watch clock gates, ring read returns
-# and slot timing, which the ports do not show. The sign-off bench may not reach inside the design, and the
+# and slot timing, which the ports do not show. The low-power revisions bind tb/lp_checks.sv too, which checks
+# that each of their new clock gates pulses in exactly the cycles where its registers load. The sign-off bench may not reach inside the design, and the
 # mutation check simulates a flattened copy that these binds cannot find, so they run here.
 bench-checks: sources
+ifdef LOW_POWER
+	@mkdir -p $(BUILD)/bench_checks
+	@printf '`include "%s"\n' $(abspath $(BENCH_DIR)/quinag_pic_checks.sv $(BENCH_DIR)/lp_checks.sv) \
+	  > $(BUILD)/bench_checks/checks.sv
+	PINNED='$(PINNED)' tools/bench_checks.sh $(DESIGN) $(BUILD)/bench_checks/checks.sv $(BUILD)/bench_checks \
+	  $(FOURSTATE_MODELS)
+else
 	$(call bench_checks,$(BUILD)/bench_checks)
+endif
 
 # Lockstep comparison with metal revision 1
 # Every run of the locked bench is played into metal revision 1's RTL and into the low-power RTL, and every output

@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
