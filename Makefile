@@ -66,13 +66,15 @@ endif
 GPL_SCRIPT := flow/global_place.tcl
 PLACE_SCRIPT := flow/detail_place.tcl
 CTS_SCRIPT := flow/clock_tree.tcl
+ECO_SCRIPT := flow/eco.tcl
 LP_FLOW =
 ifdef LOW_POWER
 GPL_SCRIPT := flow/lp_global_place.tcl
 PLACE_SCRIPT := flow/lp_detail_place.tcl
 CTS_SCRIPT := flow/lp_clock_tree.tcl
+ECO_SCRIPT := flow/lp_eco.tcl
 LAYOUT_PROCS_LP := tools/layout_procs_lp.tcl
-LP_FLOW = flow/lp_settings.tcl flow/lp_trees.tcl flow/lp_sram_registers.tcl $(LAYOUT_PROCS_LP)
+LP_FLOW = flow/lp_settings.tcl flow/lp_trees.tcl flow/lp_sram_registers.tcl flow/lp_sram_inputs.tcl $(LAYOUT_PROCS_LP)
 endif
 
 SYNTH_DIR := $(BUILD)/synth
@@ -215,8 +217,8 @@ ECO_HOLD_INPUTS := $(FLOW_DIR)/5_3_fill.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_
   flow/eco_hold.tcl flow/eco_cells.tcl
 $(eval $(call stamp,eco_hold,$(ECO_HOLD_INPUTS),))
 
-ECO_INPUTS := $(FLOW_DIR)/6_1_hold.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) flow/eco.tcl \
-  flow/eco_cells.tcl flow/corner_report.tcl flow/clock_arrival.tcl flow/clock_report.tcl
+ECO_INPUTS := $(FLOW_DIR)/6_1_hold.odb $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) $(ECO_SCRIPT) \
+  $(LP_FLOW) flow/eco_cells.tcl flow/corner_report.tcl flow/clock_arrival.tcl flow/clock_report.tcl
 $(eval $(call stamp,eco,$(ECO_INPUTS),))
 
 GDS_INPUTS := $(FLOW_DIR)/6_final.def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) \
@@ -304,7 +306,7 @@ $(FLOW_DIR)/6_1_hold.odb: $(STAMPS)/eco_hold.sha
 	$(call layout,flow/eco_hold.tcl,$(FLOW_DIR)/logs/6_1_eco_hold.log)
 
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/eco.sha
-	$(call layout,flow/eco.tcl,$(FLOW_DIR)/logs/6_2_eco.log)
+	$(call layout,$(ECO_SCRIPT),$(FLOW_DIR)/logs/6_2_eco.log)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 
@@ -861,6 +863,8 @@ views:
 	$(MAKE) --no-print-directory REVISION=edch views-revision
 	$(MAKE) --no-print-directory REVISION=mr1 views-revision views-release-compare
 	$(MAKE) --no-print-directory REVISION=edch_mr1 views-revision views-release-compare
+	$(MAKE) --no-print-directory REVISION=lp views-revision views-pin-compare
+	$(MAKE) --no-print-directory REVISION=edch_lp views-revision views-pin-compare
 	$(MAKE) --no-print-directory pin-order-compare pin-order-fails views-check-fails abstract-check-fails
 
 views-revision: $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).pins.tsv \
@@ -985,6 +989,12 @@ MOVED_PIN := cln_i[0]
 
 pin-order-compare: $(BASE_PINS) $(EDCH_PINS) scripts/compare_pin_order.py
 	python3 scripts/compare_pin_order.py $(BASE_PINS) $(EDCH_PINS)
+
+# A low-power layout offers the chip the base's pins, in the same places and order. Its abstract's obstructions and
+# the pins' antenna figures are its own.
+.PHONY: views-pin-compare
+views-pin-compare: $(VIEW_DIR)/$(TOP).pins.tsv $(BASE_PINS) scripts/compare_pin_order.py
+	python3 scripts/compare_pin_order.py $(BASE_PINS) $(VIEW_DIR)/$(TOP).pins.tsv
 
 pin-order-fails: $(BASE_FINAL_DEF) scripts/pin_order.py scripts/compare_pin_order.py
 	@mkdir -p $(CHECK_DIR)

@@ -2,11 +2,10 @@
 
 source [file dirname [info script]]/lp_settings.tcl
 source [file dirname [info script]]/lp_trees.tcl
+source [file dirname [info script]]/lp_sram_inputs.tcl
 load_stage 2_2_scan_stitch
-tool_setup
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# repair_for_power
 keep_netlist_logic
 
 # Ties
@@ -23,6 +22,9 @@ detailed_placement
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# SRAM inputs
+size_sram_input_cones $block
 detailed_placement
 
 # Setup repair on placed wires, with a margin for what routing adds

@@ -16,9 +16,28 @@ set tree_buffer_sizes {
 set tree_nets {}
 
 # Clock tree
-# Leaves span up to 120 um so that most drive 8 flops, and the tree aims at 0.10 ns of slew at the clock
+# Leaves span up to 150 um so that most drive 8 flops, and the tree aims at 0.10 ns of slew at the clock
 # pins, well inside sign-off's 0.15 ns, with buf_2 allowed where a leaf's load is small.
 set clock_power_cluster_diameter 150
 set clock_max_slew 0.10
 set clock_leaf_buffer sg13g2_buf_4
 set clock_power_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Hold
+# Hold repair after the tree and on the routed layout aims at 0.05 ns, where the released layouts aim at 0.08 ns:
+# sign-off found 0.065 ns of hold slack on the low-power layout with the released margin, and each 10 ps of
+# margin cost about 60 delay cells.
+set hold_margin 0.05
+
+# Setup
+# Sign-off read setup 0.5 ns worse than the flow's last report on both low-power layouts, where single-drive gates
+# that repair keeps drive long wires with slow edges, so setup repair on the extracted routes keeps 0.5 ns in hand.
+# Before routing the released margin stays: with 0.5 ns there, repair after the tree delayed the final drop's
+# output registers by 0.53 ns against the mean, over the port skew limit of 0.5 ns.
+set eco_setup_margin 0.5
+
+# SRAM inputs
+# Slew aim at the SRAM inputs on the extracted routes, under their 0.6 ns limit by what sign-off's extraction
+# reads more than the flow's, and the buffer that goes beside a pin whose wire still slows the edge too much.
+set sram_input_slew_aim 0.45
+set sram_input_buffer sg13g2_buf_4

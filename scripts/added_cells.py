@@ -26,7 +26,7 @@ SCAN_AND_DATA_PINS = {"D", "SCD"}
 # Names that the layout tool gives new cells, first match wins
 SPARE_PREFIX = check_floorplan.SPARE_PREFIX
 PREFIXES = [SPARE_PREFIX, "clkbuf_leaf", "clkbuf", "axi_clock_delay", "sram_clock", "rebuffer", "fanout", "load_slew",
-            "max_cap", "wire", "hold", "remap", "input", "output", "scan_in", "scan_out", "ANTENNA"]
+            "max_cap", "wire", "hold", "remap", "input", "output", "scan_in", "scan_out", "ANTENNA", "sram_input_buffer"]
 
 CAUSES = ["clock trees", "scan enable", "test mode", "core reset", "AXI reset", "ties", "port buffers",
           "slew and capacitance", "fanout", "long wires", "setup", "hold", "spares", "antenna diodes"]
@@ -250,7 +250,7 @@ class Classifier:
             return "clock trees"
         if name_prefix == "hold" or DELAY.match(master):
             return "hold"
-        if name_prefix in ("load_slew", "max_cap"):
+        if name_prefix in ("load_slew", "max_cap", "sram_input_buffer"):
             return "slew and capacitance"
         if name_prefix == "fanout":
             return "fanout"
