@@ -391,6 +391,33 @@ Chain        Base                     Final drop
 A test program must take the new chain lengths, which the changed build's ``reports/scan_chains.tsv`` lists. The
 netlist view holds the used spares wired in (``eco_spares.tsv`` of the build names them) and the others as before.
 
+Low-power layouts
+=================
+
+The low-power layouts carry metal revision 1's function on a full new mask set: ``REVISION=lp`` for the base and
+``REVISION=edch_lp`` for the final drop (specification, "Low-power layouts"). They keep release 1.1's outline, pin
+shapes and pin order, macro places and supply grid, so a chip places and feeds them as any other layout of the
+block, with the same clock ports, resets and port budgets. Inside, every cell is placed and routed anew: 33 new
+clock gates stop 931 rarely loaded flops, the clock trees are built for power, and the resets and scan enable have
+trees of their own.
+
+================== =================== ===================== =====================================
+Layout             Function            Masks                 ``PARAMETERS`` [15:13], bit 12
+================== =================== ===================== =====================================
+base, edch         release 1.1         full set              0, revision
+mr1, edch_mr1      metal revision 1    Via1 to Metal3 new    1, revision
+lp, edch_lp        metal revision 1    full set              1, revision
+================== =================== ===================== =====================================
+
+Software sees no difference between a low-power layout and metal revision 1 of the same revision, because the
+function is the same and ``PARAMETERS`` reads the same. The chip's own identification tells the mask sets apart.
+A chip that moves from metal revision 1 to a low-power layout takes these from its views, which ``make views``
+writes for both low-power layouts: the clock insertion delay (clock latency tables of the views), the scan chains,
+whose order and lengths are new (``reports/scan_chains.tsv`` of each build), and the netlist, SPEF and Liberty
+views. The LEF abstract has the same pins, in the same places, and its own obstructions and antenna figures.
+``make views`` checks the pin order against the base's.
+
+
 Views
 =====
 

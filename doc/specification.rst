@@ -1434,6 +1434,45 @@ Final drop   115   808   808   808   810   808   809   802
 In the final drop the spare inverter ``spare_g17_inv_1`` is passed over, because released wiring shuts in its
 output pin (``eco/mr1/nets_edch.tcl``).
 
+Low-power layouts
+-----------------
+
+The low-power layouts ``lp`` and ``edch_lp`` carry metal revision 1's function for the base and the final drop on
+a new full mask set, with less logic power and fewer repair cells. They are laid out anew from synthesis in release
+1.1's outline, with the same die, pins and pin order, macro places and power grid (rails, Metal5 macro straps,
+TopMetal1 straps and their vias), the same 316 spare cells and rule, port registers at their pins and eight scan
+chains, so a chip can take any of the six layouts. Every port behaves cycle for cycle as in metal revision 1 and
+``PARAMETERS`` reads the same, because the chip's own identification tells the mask sets apart. Every target of
+this specification holds unchanged.
+
+Inside, they differ from metal revision 1 in these ways:
+
+- RTL (``eco/lp/rtl.patch``, applied after metal revision 1's patches): 33 clock gates, each the RTL's own
+  ``clock_gate`` with the scan enable, in front of 931 flops that load rarely. They hold the output streamer's
+  buffers and sample stages, the ring and user-table read registers, the tap and sample writers' registers, the
+  register file's access and read copies, the event counters, and the slot sequencer's slot copies, counts and
+  per-user state. Each gate opens in exactly the cycles where its registers load, and the load multiplexers go.
+- Clock trees: leaves of up to 150 um with 8 flops where they fit, and a slew aim of 0.10 ns at the clock pins.
+  The SRAMs' own branch, about 0.9 ns ahead of the flops at the slow corner, is built as before.
+- Resets, scan enable and test mode: each synchronized reset and the scan enable reach their pins through a buffer
+  tree built by query (``flow/lp_trees.tcl``). Loads are cut by place into clusters of at most eight, a buffer goes
+  to each cluster's middle, and the buffers are clustered again, so every level is as full as the fanout limit
+  allows and no buffer drives a single load. Repair leaves these trees as built.
+- Ties: every flop without a reset has its own tie cell beside it, or shares one with close neighbours, in place
+  of one tie net under a buffer tree.
+- Repair: placement buffers and sizes nothing, repair keeps synthesis's logic and inverters, and the registers that
+  take an SRAM's read data are placed beside its pins. Every single-drive gate into an SRAM input, and each gate
+  that feeds one, has the double drive, since an SRAM input may see at most 0.6 ns of slew. Hold repair aims at
+  0.05 ns and setup repair keeps 0.5 ns in hand.
+
+Two more targets hold for each low-power layout: buffers and inverters that layout adds on data nets (outside the
+clock trees, the scan-enable and reset trees, port buffers and spares) number at most half of release 1.1's count
+for the same revision, which is 2,229 for the base and 2,312 for the final drop (tie nets are left out of both
+counts), and every reset pin sees at most 0.3 ns of slew at the slow corner. Logic power at the workload
+(``power_mw`` less ``macro_power_mw``, typical corner) is at least 18% under metal revision 1's, 16.5 mW for the
+base and 17.6 mW for the final drop, and total power is no higher. ``make REVISION=lp lockstep`` plays every run
+of the bench into metal revision 1's RTL and the low-power RTL and compares every output in every cycle.
+
 Fill
 ----
 

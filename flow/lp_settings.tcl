@@ -30,11 +30,11 @@ set clock_power_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.05
 
 # Setup
-# Sign-off read setup 0.5 ns worse than the flow's last report on both low-power layouts, where single-drive gates
-# that repair keeps drive long wires with slow edges, so setup repair on the extracted routes keeps 0.5 ns in hand.
-# Before routing the released margin stays: with 0.5 ns there, repair after the tree delayed the final drop's
+# Sign-off read setup 0.5 to 0.6 ns worse than the flow's last report on both low-power layouts, where single-drive
+# gates that repair keeps drive long wires with slow edges, so setup repair on the extracted routes keeps 0.8 ns in
+# hand. Before routing the released margin stays: with 0.5 ns there, repair after the tree delayed the final drop's
 # output registers by 0.53 ns against the mean, over the port skew limit of 0.5 ns.
-set eco_setup_margin 0.5
+set eco_setup_margin 0.8
 
 # SRAM inputs
 # Slew aim at the SRAM inputs on the extracted routes, under their 0.6 ns limit by what sign-off's extraction

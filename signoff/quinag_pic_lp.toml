@@ -24,12 +24,12 @@ start = "build/flow/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1"]
 
-# Power goals (budget in the run record of the breakdown)
-# Logic power at the workload, the total less the SRAMs, at least 10% under metal revision 1's (r28), and the total
-# no higher.
+# Power goals
+# Logic power at the workload, the total less the SRAMs, at least 18% under metal revision 1's (r28), as the power
+# budget of runs/r29_power_breakdown.rst sets it, and the total no higher than metal revision 1's.
 [[goal]]
 figure = "power_mw - macro_power_mw"
-max = 18.13
+max = 16.5
 
 [[goal]]
 figure = "power_mw"
