@@ -538,6 +538,59 @@ The change's own requirements, each with its check:
        revision.
      - ``runs/r28_release_1_2.rst``
 
+Review of the low-power layouts
+===============================
+
+The plan of the low-power layouts (specification, "Low-power layouts") was reviewed against the requirements and the
+released layouts, by reading, before the breakdown run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - The plan meant to raise the fanout limit of 8, which every SG13G2 library sets and sign-off's electrical
+       check holds on every net, clocks included. The scan enable alone (5,362 flops and 69 gates) needs about 780
+       buffers under it, and the plan's count of added cells was wrong (6,631, not about 5,300).
+     - Serious
+     - The limit stays. The data-net target leaves out the clock, scan-enable and reset trees, which are held to
+       within 25% of the fewest buffers the limit allows; the designed trees build exactly that many.
+     - ``runs/r29_power_breakdown.rst`` (count by cause); ``tree-sizes`` and sign-off's ``electrical`` on both
+       low-power layouts
+   * - LP-2
+     - Nothing on the plan's list could save 10% of total power: the SRAMs' 23.7 mW is the function's own work, so
+       a 10% cut of the total needs 22% of the logic's power.
+     - Serious
+     - The target is logic power (``power_mw`` less ``macro_power_mw``) at least 10% under metal revision 1's with
+       the total no higher. The breakdown run came first and its budget set the goals at 18%.
+     - ``runs/r29_power_breakdown.rst``; the power goals of the low-power configurations
+   * - LP-3
+     - Nothing checked "cycle for cycle as in metal revision 1": a clock gate opened from a registered enable can
+       start every pass a cycle late, which the locked bench accepts and equivalence with the own RTL cannot see.
+     - Serious
+     - ``make lockstep`` plays every run of the locked bench into metal revision 1's RTL and the low-power RTL and
+       compares every output in every cycle, in CI and in ``make signoff``.
+     - ``lockstep`` of both revisions; ``lockstep-fails`` with ``tests/lockstep/late_pass.patch`` (``irq`` a cycle
+       late, while the bench passes)
+   * - LP-4
+     - CI could not stay near 20 minutes with two more full revisions and their mutation checks.
+     - Medium
+     - The low-power mutation checks run in ``make signoff``; CI prints each step's time.
+     - The CI record of the landing
+   * - LP-5
+     - The low-power patch adds exactly the enables whose held-open mutants change only power, and the bench is
+       locked.
+     - Medium
+     - ``tb/lp_checks.sv`` checks that each new gate pulses in exactly the cycles where its registers load, bound
+       as the locked checks are. A power-only survivor of the draw is listed as the released ones are.
+     - ``make bench-checks`` of both low-power revisions (12 of 12 runs each); 33 copies with one gate held open
+       each fail it, 14 of which pass the bench alone
+
 Known weaknesses
 ================
 
