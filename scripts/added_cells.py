@@ -174,7 +174,7 @@ def reset_roots(netlist, instance):
     found = []
     for flop in sorted(inside):
         net = netlist.output.get(flop)
-        if net is None:
+        if net is None or TIE.match(netlist.cells[flop]):
             continue
         _, leaves = netlist.tree(net)
         for cell, pin, level, parent in leaves:
