@@ -28,7 +28,8 @@ layers = ["TopVia1", "TopMetal1"]
 # Logic power at the workload, the total less the SRAMs, at least 18% under metal revision 1's (r28), as the power
 # budget of runs/r29_power_breakdown.rst sets it, and the total no higher than metal revision 1's.
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
 max = 16.5
 
 [[goal]]
