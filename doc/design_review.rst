@@ -829,3 +829,42 @@ integration notes, and run r11 re-closed the base on them.
      - Minor
      - The name is in ``eco/mr1/nets_*.tcl`` with what it is, and the equivalence check proves the change.
      - ``equiv`` of both changed revisions
+   * - 25
+     - The final drop's low-power layout meets setup at sign-off by 0.103 ns (the regenerator's ``chip_index`` to
+       ``save_y``), where the flow reads about 0.6 ns more. Single-drive gates that repair keeps drive long wires
+       there, and sign-off scales wire capacitance by 1.12.
+     - Minor
+     - Setup repair on the extracted routes keeps 0.8 ns in hand; the path meets timing.
+     - ``runs/r30_low_power_layouts.rst``
+   * - 26
+     - The final drop's low-power layout adds 2,700 buffers and inverters on data nets against its target of 2,312,
+       and the count moves by 300 to 400 between layouts on the same settings, since hold and setup repair on the
+       routed layout follow the placement.
+     - Minor
+     - Open (``signoff/pending``, ``edch_lp-data-buffers``). The base's layout meets its target (2,134 of 2,229).
+     - ``data-buffers`` of both low-power layouts
+   * - 27
+     - Two reset pins of the final drop's low-power layout, port registers at the north edge that share a leaf of
+       the core reset tree across about 1 mm, see 0.409 ns of slew against the target of 0.3 ns.
+     - Minor
+     - Open (``signoff/pending``, ``edch_lp-reset-slews``). Cutting the leaves to 300 um mended them but left a
+       tree root over its capacitance limit.
+     - ``reset-slews`` of both low-power layouts
+   * - 28
+     - The low-power patch leaves the final drop's ``edch_valid`` (32 bits) and the tap, sample and decided-bit port
+       registers, which load every cycle of the bench, on the free-running clock, and about 3,000 gates into and ahead
+       of the SRAM inputs are kept from later repair.
+     - Minor
+     - Left: one patch serves both revisions, and gating a port register takes its enable from an input pin.
+     - ``eco/lp/README.rst``
+   * - 29
+     - The final drop's low-power bench takes 42 to 45 s of simulation, over the 40 s of the other design files.
+     - Minor
+     - Its design file allows 60 s.
+     - ``bench`` of ``edch_lp`` in the sign-off
+   * - 30
+     - The lockstep comparison holds ``scan_en`` low as the bench does, so it compares the scan outputs only in
+       functional mode, and it compares the first unknown cycles after power-up exactly.
+     - Minor
+     - The scan shift bench checks every chain of both low-power layouts.
+     - ``lockstep``, ``scanshift``
