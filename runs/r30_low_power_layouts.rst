@@ -123,9 +123,10 @@ for every layout of the block.
 Failed:
 
 - ``goals``: the configurations named the formula ``power_mw - macro_power_mw`` as the figure, which the command
-  does not take (it wants a name and the formula as its value). They are fixed since (``c8487ed``). The figures
-  themselves meet both goals: 15.48 against 16.5 mW and 17.38 against 17.6 mW, and total power 39.18 and 41.09 mW
-  against 43.86 and 45.25 mW.
+  does not take (it wants a name and the formula as its value). They are fixed since (``c8487ed``): a run of
+  ``--only power,goals`` on the same layouts computed ``logic_power_mw`` as 15.484 and 17.379 mW and passed both
+  power goals of each (16.5 and 17.6 mW, and total power 39.18 and 41.09 mW against 43.86 and 45.25 mW); its other
+  three goals need figures of checks that it did not run.
 - ``rtl``: the check's reader stopped on the low-power RTL. The patch writes ``u_output_streamer.word_buffer`` and
   ``u_ring_arbiter.pin_data``, unpacked arrays, under a gated clock for each index, and the reader collects each
   into one memory with several write clocks, which it does not map (``$mem_v2``). Synthesis, equivalence, the
