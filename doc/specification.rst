@@ -1463,7 +1463,7 @@ Inside, they differ from metal revision 1 in these ways:
 - Repair: placement buffers and sizes nothing, repair keeps synthesis's logic and inverters, and the registers that
   take an SRAM's read data are placed beside its pins. Every single-drive gate into an SRAM input, and each gate
   that feeds one, has the double drive, since an SRAM input may see at most 0.6 ns of slew. Hold repair aims at
-  0.05 ns and setup repair keeps 0.5 ns in hand.
+  0.05 ns, and setup repair on the extracted routes keeps 0.8 ns in hand.
 
 Two more targets hold for each low-power layout: buffers and inverters that layout adds on data nets (outside the
 clock trees, the scan-enable and reset trees, port buffers and spares) number at most half of release 1.1's count
