@@ -158,6 +158,18 @@ Setup at the slow corner, from the recorded runs::
 The final drop's regenerator paths run through a ``nor4`` and a ``nand3`` of single drive with slews over 1 ns,
 which repair keeps as synthesis gave them.
 
+CI
+==
+
+CI on ``ca888cf`` ran its 31 steps in 1,893 s beside other runs, all passing; the low-power layouts' steps took 644 s
+of it (``lp``: bench 39, placement 39, equivalence 16, early run 52, floorplan check 12, lockstep 125 s; ``edch_lp``:
+32, 27, 25, 63, 11 and 203 s), and the released revisions' mutation checks 303 and 275 s. CI on ``c8487ed`` failed
+the base's mutation step in all four attempts: the sign-off command's analysis set the busy-term mutant aside each
+time, the draw caught 26 of 30 and the base's row in ``signoff/pending`` failed as stale. A fifth run of the same
+check in the working tree did the same, so the base's row is gone (``c8487ed`` and later); the final drop's stays.
+Whether that analysis finishes within its fixed limit still depends on the processor (run r25), so the base's step
+now fails whenever it does not.
+
 Not done
 ========
 
