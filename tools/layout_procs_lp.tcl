@@ -6,11 +6,6 @@ proc global_place_netlist_kept {args} {
   global_placement {*}$args -keep_resize_below_overflow 0
 }
 
-# Repairs may give slack beyond the target back for area and power
-proc repair_for_power {} {
-  set_opt_config -spend_slack 1
-}
-
 # Clock tree with a slew aim at the register pins, bounded skew and the leaves' own buffer cell
 proc clock_tree_for_power {max_skew max_slew leaf_buffer args} {
   clock_tree_synthesis {*}$args -max_skew $max_skew -max_slew $max_slew -sink_clustering_buffer $leaf_buffer
