@@ -166,9 +166,10 @@ of it (``lp``: bench 39, placement 39, equivalence 16, early run 52, floorplan c
 32, 27, 25, 63, 11 and 203 s), and the released revisions' mutation checks 303 and 275 s. CI on ``c8487ed`` failed
 the base's mutation step in all four attempts: the sign-off command's analysis set the busy-term mutant aside each
 time, the draw caught 26 of 30 and the base's row in ``signoff/pending`` failed as stale. A fifth run of the same
-check in the working tree did the same, and so did the final drop's first attempt in the same CI, so both rows are
-removed. Whether that analysis finishes within its fixed limit still depends on the processor (run r25), so each
-step now fails whenever it does not.
+check in the working tree did the same, so the base's row is removed, and its step passed in the next CI (26 of 30).
+The final drop's first attempt in CI on ``c8487ed`` also caught 26, but in the next CI its analysis set the mutant
+aside and the replacement survived (25 of 30, one set aside), so its row stands again and CI repeats that step. The
+base's step now fails whenever its analysis does not finish within the fixed limit (run r25).
 
 Not done
 ========
