@@ -420,13 +420,9 @@ CI_AFTER_GPL := equiv early check-floorplan scanshift-placed scanshift-fails-pla
 CI_PENDABLE := fourstate
 
 # The sign-off command's mutation verdict on one commit changes from run to run with the processor's speed
-# (runs/r25_mutation_analysis.rst). When its analysis sets the busy-term mutant aside, the draw passes and the
-# row in signoff/pending fails the step as stale. So a failed ci-signoff is run again, up to CI_ATTEMPTS times in
-# all, while that revision's mutation row stands. A failure with any lasting cause fails every attempt. Without
-# the row a repeat could turn a miss into a pass, so the step then has one attempt.
-CI_REPEATED := ci-signoff
-CI_ATTEMPTS := 4
-
+# (runs/r25_mutation_analysis.rst), so no row in signoff/pending fits every run. A revision's ci-signoff runs through
+# scripts/mutation_step.py, which runs the check again with or without that revision's mutation row after a run that
+# failed on that row's side of the verdict alone, up to four runs, and stops at any other failure.
 ci:
 	@passed=0; failed=0; open=0; failures=; \
 	for step in $(CI_STEPS); do \
@@ -438,14 +434,10 @@ ci:
 	  esac;; esac; \
 	  listed=no; \
 	  case " $(CI_PENDABLE) " in *" $$step "*) grep -q "^$$step[[:space:]]" signoff/pending 2> /dev/null && listed=yes;; esac; \
-	  attempts=1; name=quinag_pic; [ $$revision = base ] || name=quinag_pic_$$revision; \
-	  case " $(CI_REPEATED) " in *" $$target "*) \
-	    grep -q "^$$name:mutants:" signoff/pending 2> /dev/null && attempts=$(CI_ATTEMPTS);; esac; \
+	  name=quinag_pic; [ $$revision = base ] || name=quinag_pic_$$revision; \
 	  result=fail; \
-	  for attempt in $$(seq $$attempts); do \
-	    if $(MAKE) --no-print-directory REVISION=$$revision $$target; then result=pass; break; fi; \
-	    if [ $$attempt -lt $$attempts ]; then echo "==== $$step failed on attempt $$attempt of $$attempts, run again"; fi; \
-	  done; \
+	  if [ $$target = ci-signoff ]; then python3 scripts/mutation_step.py $$revision $$name && result=pass; \
+	  elif $(MAKE) --no-print-directory REVISION=$$revision $$target; then result=pass; fi; \
 	  if [ $$result = pass ]; then \
 	    if [ $$listed = yes ]; then echo "==== $$step passed but stands in signoff/pending"; \
 	      failed=$$((failed + 1)); failures="$$failures $$step"; else passed=$$((passed + 1)); fi; \

@@ -414,8 +414,10 @@ locked limits. Its findings were fixed for release 1.1, in the order of the rows
      - Minor
      - Each row stands as the recorded whole sign-offs of run r24 found it: 25 of 30 in both. The analysis needs 8
        to 20 s of processor time against its 14 s limit, by the processor it lands on, and 14 check runs finished
-       it in 6 (base) and 5 (final drop), so CI runs a failed ``ci-signoff`` step again, up to four attempts. The
-       README says how CI's mutation step behaves and why. CI prints each step's time (1,103 s in CI on
+       it in 6 (base) and 5 (final drop). Since run r31 CI's mutation step runs the check with the revision's row
+       and, after a run that failed on the stale row alone, without it, and back after a miss, up to four runs
+       (``scripts/mutation_step.py``); any other failure ends the step. The README says how CI's mutation step
+       behaves and why. CI prints each step's time (1,103 s in CI on
        ``8f7a0da``). Open, with a ``tool:`` reason: patience 1, 3 and 6 give the analysis the same limit.
      - ``runs/r23_release_1_1.rst``, ``runs/r24_release_1_1_rerun.rst``, ``runs/r25_mutation_analysis.rst`` and
        the CI runs recorded there
