@@ -6,6 +6,11 @@
 +  input  logic        scan_enable,
  
    input  logic        sample_accept,
+@@ -36,3 +37,3 @@
+   logic        send;
+-  logic [63:0] word_buffer [2];
++  logic [1:0][63:0] word_buffer;
+   logic [15:0] sample;
 @@ -40,5 +41,4 @@
    logic        stage_valid [STAGES];
    logic        stage_slot_start [STAGES];
@@ -351,6 +356,11 @@
 +  input  logic        scan_enable,
  
    input  logic        write_ring_request,
+@@ -32,3 +33,3 @@
+   logic        read_memory_returned;
+-  logic [63:0] pin_data [2];
++  logic [1:0][63:0] pin_data;
+ 
 @@ -84,5 +85,16 @@
  
      // Pin register
