@@ -15,6 +15,12 @@ set tree_buffer_sizes {
 }
 set tree_nets {}
 
+# Reset leaves
+# A leaf that spans more than 600 um is cut in two. The final drop's widest leaf reached 1,004 um, to two port
+# registers on the north edge, whose reset pins read 0.41 ns of slew at the slow corner, while leaves up to
+# about 600 um wide stayed under 0.26 ns.
+set tree_leaf_span 600
+
 # Clock tree
 # Leaves span up to 150 um so that most drive 8 flops, and the tree aims at 0.10 ns of slew at the clock
 # pins, well inside sign-off's 0.15 ns, with buf_2 allowed where a leaf's load is small.

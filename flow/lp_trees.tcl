@@ -48,6 +48,20 @@ proc tree_buffer_cell {span level} {
   return [lindex [lindex $::tree_buffer_sizes [expr {min($level, 1)}]] end]
 }
 
+# A leaf cluster wider than tree_leaf_span is cut in two while each half keeps two loads or more, so that
+# registers held at far pins do not share a leaf across the die with the rest of their cluster
+proc tree_leaf_groups {groups} {
+  set result {}
+  foreach group $groups {
+    if {[llength $group] >= 4 && [tree_span $group] > $::tree_leaf_span} {
+      set result [concat $result [tree_leaf_groups [tree_groups $group 2 [llength $group]]]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
 # Builds the tree of one net and returns its buffers
 proc build_tree {net prefix} {
   set block [$net getBlock]
@@ -63,7 +77,11 @@ proc build_tree {net prefix} {
     set count [expr {int(ceil([llength $loads] / double($::tree_fanout)))}]
     set next {}
     set index 0
-    foreach group [tree_groups $loads $count $::tree_fanout] {
+    set groups [tree_groups $loads $count $::tree_fanout]
+    if {$level == 0} {
+      set groups [tree_leaf_groups $groups]
+    }
+    foreach group $groups {
       set xs [lmap load $group { lindex $load 1 }]
       set ys [lmap load $group { lindex $load 2 }]
       set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
