@@ -832,25 +832,28 @@ integration notes, and run r11 re-closed the base on them.
      - The name is in ``eco/mr1/nets_*.tcl`` with what it is, and the equivalence check proves the change.
      - ``equiv`` of both changed revisions
    * - 25
-     - The final drop's low-power layout meets setup at sign-off by 0.103 ns (the regenerator's ``chip_index`` to
-       ``save_y``), where the flow reads about 0.6 ns more. Single-drive gates that repair keeps drive long wires
-       there, and sign-off scales wire capacitance by 1.12.
+     - The final drop's low-power layout of run r30 met setup at sign-off by 0.103 ns (the regenerator's
+       ``chip_index`` to ``save_y``), where the flow read about 0.6 ns more. Single-drive gates that repair keeps
+       drive long wires there, and sign-off scales wire capacitance by 1.12.
      - Minor
-     - Setup repair on the extracted routes keeps 0.8 ns in hand; the path meets timing.
-     - ``runs/r30_low_power_layouts.rst``
+     - Setup repair on the extracted routes keeps 0.8 ns in hand. The layout of run r31 meets setup by 1.649 ns, so
+       the margin depends on the placement more than on the settings.
+     - ``runs/r30_low_power_layouts.rst``, ``runs/r31_low_power_rerun.rst``
    * - 26
-     - The final drop's low-power layout adds 2,700 buffers and inverters on data nets against its target of 2,312,
-       and the count moves by 300 to 400 between layouts on the same settings, since hold and setup repair on the
-       routed layout follow the placement.
+     - Both low-power layouts add more buffers and inverters on data nets than their targets allow: 2,974 against
+       2,229 (base) and 2,692 against 2,312 (final drop) in run r31. The count follows the placement: renaming 256
+       register bits, with the same synthesized cells, moved the base's from 2,134 (r30, within the target) to
+       2,560, and cutting seven reset leaves to 2,974. Most of it is repair splitting the loads of the combiner's
+       multiplexer nets (about 1,300 buffers) and hold repair on the routed layout.
      - Minor
-     - Open (``signoff/pending``, ``edch_lp-data-buffers``). The base's layout meets its target (2,134 of 2,229).
-     - ``data-buffers`` of both low-power layouts
+     - Open (``signoff/pending``, ``lp-data-buffers`` and ``edch_lp-data-buffers``).
+     - ``data-buffers`` of both low-power layouts; ``runs/r31_low_power_rerun.rst``
    * - 27
-     - Two reset pins of the final drop's low-power layout, port registers at the north edge that share a leaf of
-       the core reset tree across about 1 mm, see 0.409 ns of slew against the target of 0.3 ns.
+     - Two reset pins of the final drop's low-power layout of run r30, port registers at the north edge that shared
+       a leaf of the core reset tree across about 1 mm, saw 0.409 ns of slew against the target of 0.3 ns.
      - Minor
-     - Open (``signoff/pending``, ``edch_lp-reset-slews``). Cutting the leaves to 300 um mended them but left a
-       tree root over its capacitance limit.
+     - Fixed in run r31: a reset leaf wider than 600 um is cut in two. The worst reset pin is 0.246 ns (final drop)
+       and 0.229 ns (base).
      - ``reset-slews`` of both low-power layouts
    * - 28
      - The low-power patch leaves the final drop's ``edch_valid`` (32 bits) and the tap, sample and decided-bit port
@@ -870,3 +873,17 @@ integration notes, and run r11 re-closed the base on them.
      - Minor
      - The scan shift bench checks every chain of both low-power layouts.
      - ``lockstep``, ``scanshift``
+   * - 31
+     - CI's mutation step for the base and the final drop passes on either side of the verdict that changes with the
+       processor's speed: a draw that catches 26 of 30 without the revision's row, or one that misses under it. A
+       draw that falls further also passes under the row.
+     - Minor
+     - ``scripts/mutation_step.py`` stops at any failure other than the row's side of the verdict, and each run
+       prints its count. The whole sign-offs record the draw as it falls.
+     - ``runs/r31_low_power_rerun.rst`` (a stale row on another check stops the step)
+   * - 32
+     - The base's low-power layout of run r31 meets hold at the fast corner by 0.020 ns, on the port path from
+       ``dec_slot[1]`` into its port register, where r30's met by 0.065 ns.
+     - Minor
+     - Left: the path meets its bar with the clock uncertainty of 0.05 ns.
+     - Sign-off's ``slack`` of ``lp``

@@ -1457,7 +1457,8 @@ Inside, they differ from metal revision 1 in these ways:
 - Resets, scan enable and test mode: each synchronized reset and the scan enable reach their pins through a buffer
   tree built by query (``flow/lp_trees.tcl``). Loads are cut by place into clusters of at most eight, a buffer goes
   to each cluster's middle, and the buffers are clustered again, so every level is as full as the fanout limit
-  allows and no buffer drives a single load. Repair leaves these trees as built.
+  allows and no buffer drives a single load. A leaf cluster wider than 600 um is cut in two, so that port
+  registers at far pins get a leaf of their own. Repair leaves these trees as built.
 - Ties: every flop without a reset has its own tie cell beside it, or shares one with close neighbours, in place
   of one tie net under a buffer tree.
 - Repair: placement buffers and sizes nothing, repair keeps synthesis's logic and inverters, and the registers that

@@ -7,6 +7,11 @@ own ``clock_gate`` with the scan enable, opened by the load condition of its reg
 next value without a load multiplexer. A gate held open therefore changes what the registers hold, and a gate held
 shut loses a load. Every port behaves cycle for cycle as in metal revision 1, and ``PARAMETERS`` reads the same.
 
+The output streamer's two word buffers and the ring arbiter's two pin registers load under a gate each, so the
+patch declares them as packed arrays (``logic [1:0][63:0]``). As unpacked arrays, the sign-off's RTL check gathers
+each into one memory with two write clocks, which it cannot map. Synthesis gives the same cells either way, with
+the register bits named differently.
+
 ``make REVISION=lp sources`` applies it after metal revision 1's patches to a copy of the base under
 ``build/lp/src/``, and ``make REVISION=edch_lp sources`` after the final drop's and metal revision 1's under
 ``build/edch_lp/src/``. The bench is metal revision 1's, unchanged. ``tb/lp_checks.sv`` checks that each new gate
