@@ -26,8 +26,9 @@ mended the pins too but left a root over its capacitance limit; this one cuts on
 levels keep their shape.
 
 **CI's mutation step.** The released revisions' mutation verdict changes with the processor's speed (run r25).
-CI on ``164d410`` found the base's draw at 25 of 30 with no row, and the final drop's at 26 of 30 four times under
-its row, which then failed as stale. ``scripts/mutation_step.py`` now runs the check with the revision's row, and
+CI on ``164d410`` found the base's draw at 25 of 30 with no row, and failed the final drop's step in all four
+attempts under its row, which the check fails as stale whenever the draw reaches 26 (the printed part of CI's log
+does not show that step's lines, and the run took 709 s longer than the one before). ``scripts/mutation_step.py`` now runs the check with the revision's row, and
 after a run that failed on the stale row alone, runs it again without the row, and back after a miss, up to four
 runs. Any other failure ends the step. Both rows stand again. Seen here on the base::
 
