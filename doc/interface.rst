@@ -119,8 +119,9 @@ AXI4-Lite
 
 The slave serves one access at a time and has no outstanding transactions. It raises ``s_axi_awready`` and
 ``s_axi_wready`` together, in a cycle where both valids are high and no access is in progress. It raises
-``s_axi_arready`` when ``s_axi_arvalid`` is high, no access is in progress and no write is waiting. A write and a read
-that arrive together are served write first. Responses are OKAY (``00``) or SLVERR (``10``), with read data 0 on
+``s_axi_arready`` when ``s_axi_arvalid`` is high, no access is in progress and no write is waiting. A write is waiting
+when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. A write and a read that arrive together are served write
+first. Responses are OKAY (``00``) or SLVERR (``10``), with read data 0 on
 SLVERR. ``s_axi_rdata`` and ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low, and ``s_axi_bresp`` is 0 while
 ``s_axi_bvalid`` is low. Byte strobes are honoured in every writable register and in the user table.
 
@@ -182,10 +183,13 @@ Address   Name                  Access Fields
 ``0x110`` ``CORE_STATUS``       RO     [0] counting (a slot start was seen), [1] frame timing known,
                                        [5:2] number of the slot being received, [6] a slot is being processed,
                                        [7] ``cln_valid`` is running
-``0x114`` ``LATE_COUNT``        RW     Late slots, 16 bits, stops at 65,535; a write clears it
-``0x118`` ``ABANDON_COUNT``     RW     Abandoned slots, 16 bits, stops at 65,535; a write clears it
+``0x114`` ``LATE_COUNT``        RW     Late slots, 16 bits, stops at 65,535; any write clears it,
+                                       whatever its strobes
+``0x118`` ``ABANDON_COUNT``     RW     Abandoned slots, 16 bits, stops at 65,535; any write clears it,
+                                       whatever its strobes
 ``0x11C`` ``SLOT_CYCLES``       RO     [16:0] cycles from the last finished slot's commit to its end
-``0x120`` ``SLOT_CYCLES_MAX``   RW     [16:0] largest ``SLOT_CYCLES`` since reset; a write clears it
+``0x120`` ``SLOT_CYCLES_MAX``   RW     [16:0] largest ``SLOT_CYCLES`` since reset; any write clears it,
+                                       whatever its strobes
 ``0x124`` ``EDCH_VALID0``       RO     Final drop only. Bit ``u``: user ``u``'s E-DCH valid flag (users 0 to 31)
 ``0x128`` ``EDCH_VALID1``       RO     Final drop only. The same for users 32 and up
 ``0x12C`` ``CONTROL``           RW     Metal revision 1 only. [0] ``CANCEL_OFF``: slots committed with it set are not
@@ -219,8 +223,9 @@ Where requests meet
   window of a slot committed with it set is cleaned, but every pass runs, so states, state-valid bits, ``STEP``,
   ``SPREAD``, ``SLOT_DONE`` and ``SLOT_CYCLES`` behave as with cleaning. A commit whose ``tap_commit`` is sampled after
   a ``CONTROL`` write's ``s_axi_bvalid`` has risen sees the written value, and one sampled before the write's
-  ``s_axi_awready`` rises sees the old value; in between either outcome is allowed. An early commit, or a commit in
-  the completing cycle, samples the bit for the next slot and changes nothing in the slot before it.
+  ``s_axi_awready`` rises sees the old value; in between either outcome is allowed. The same holds for writes of
+  ``USER_ENABLE0`` and ``USER_ENABLE1``. An early commit, or a commit in the completing cycle, samples the bit for the
+  next slot and changes nothing in the slot before it.
 * Software writes words 2 and 3 of a user only while the user is disabled. The block writes them in every pass, so a
   write to an enabled user's states may be overwritten.
 * The pilot table is read while chips are made. Software changes it only while no user is enabled; otherwise a pass

@@ -50,8 +50,8 @@ The block keeps its own position counter and trusts the flags only to set it up:
 * While the frame timing is unknown, the first sample at a slot start that carries ``rx_frame_start`` sets the slot
   number to 0 and makes the frame timing known.
 * Any later ``rx_slot_start`` on a sample that is not at a slot start, a missing ``rx_slot_start`` at a slot start, or
-  ``rx_frame_start`` on a sample other than the first of slot 0 (once the frame timing is known) sets the sticky
-  ``TIMING`` bit in ``IRQ_STATUS``. The flag is otherwise ignored, and the block keeps its own count.
+  ``rx_frame_start`` on a sample that is not at a slot start, or, once the frame timing is known, on a slot start other
+  than that of slot 0 sets the sticky ``TIMING`` bit in ``IRQ_STATUS``. The flag is otherwise ignored, and the block keeps its own count.
 
 A slot is processed only if the frame timing was known when the slot started. Until then the samples leave uncleaned.
 
@@ -310,7 +310,8 @@ The estimator writes the taps of slot ``k`` into the write buffer of the tap tab
 swaps the buffers. The block processes slot ``k`` as follows:
 
 1. The first ``tap_commit`` after the end of slot ``k`` and before the end of slot ``k + 1`` commits slot ``k``. The
-   enable bits are sampled, and the cycle counter for ``SLOT_CYCLES`` starts.
+   enable bits are sampled, and the cycle counter for ``SLOT_CYCLES`` starts. A commit in the cycle of a slot end
+   comes before that end.
 2. Window 0: each enabled user makes its step and its pass.
 3. The interpolator and subtractor clean window 0, one position per cycle.
 4. The sequencer waits until 20,000 cycles after the end of slot ``k``, if that has not passed.
@@ -345,7 +346,7 @@ word leaves:
   first words. Apart from that, no word is lost at the nominal sample rate, because the subtractor writes a word every
   four cycles and the streamer takes one every 47.
 * A slot in which any word of an enabled window was not written back is late. The sticky ``LATE`` bit is set and
-  ``LATE_COUNT`` counts it.
+  ``LATE_COUNT`` counts it. A window that is not cleaned because its slot is abandoned does not make the slot late.
 
 A slot is abandoned when the commit for slot ``k + 1`` comes before slot ``k`` is finished, or when no commit comes
 for it before the end of slot ``k + 1``. Only a slot that started with the frame timing known is abandoned for a
@@ -573,7 +574,8 @@ A pass of the user whose chips include no chip    Cleared, at the instant at whi
 of a third slot
 A pass of the user that reads ``edch_enable = 0`` Cleared, at the same instant
 A commit that samples the user's enable bit as 0  Cleared, and it stays clear even if a write meets the commit
-An abandoned slot                                 Every user's flag cleared, as the state-valid bits
+An abandoned slot                                 Every user's flag cleared, as the state-valid bits. A code 3
+                                                  write that meets the abandon may leave the flag set
 A core reset                                      Every user's flag cleared
 ================================================= ===================================================================
 
