@@ -407,8 +407,9 @@ CI_STEPS := ci-signoff bench-checks gpl equiv early check-floorplan check-floorp
   scanshift-placed scanshift-fails-placed \
   edch:ci-signoff edch:bench-checks edch:gpl edch:equiv edch:early edch:check-floorplan \
   mr1:ci-bench edch_mr1:ci-bench \
-  lp:ci-bench lp:gpl lp:equiv lp:early lp:check-floorplan lp:lockstep \
-  edch_lp:ci-bench edch_lp:gpl edch_lp:equiv edch_lp:early edch_lp:check-floorplan edch_lp:lockstep
+  lp:ci-bench lp:gpl lp:equiv lp:early lp:check-floorplan lp:lockstep lp:mends-fails \
+  edch_lp:ci-bench edch_lp:gpl edch_lp:equiv edch_lp:early edch_lp:check-floorplan edch_lp:lockstep \
+  edch_lp:mends-fails
 
 .PHONY: ci ci-bench ci-signoff mutants signoff readme-picture bench bench-checks early check-floorplan check-floorplan-fails
 
@@ -515,7 +516,7 @@ signoff-pairs:
 OWN_CHECKS := $(if $(RELEASED),check-floorplan-spare-fails,check-floorplan) check-floorplan-final \
   check-floorplan-scan-fails check-floorplan-port-fails fourstate scanshift scanshift-fails power-sources \
   $(if $(filter edch edch_mr1 lp edch_lp,$(REVISION)),compare-frozen compare-frozen-fails) \
-  $(if $(RELEASED),mask-list mask-list-fails) $(if $(LOW_POWER),lockstep lockstep-fails data-buffers tree-sizes reset-slews)
+  $(if $(RELEASED),mask-list mask-list-fails) $(if $(LOW_POWER),lockstep lockstep-fails mends-fails data-buffers tree-sizes reset-slews)
 
 .PHONY: signoff-revision own-checks power-sources compare-frozen compare-frozen-fails
 signoff-revision: layout
@@ -600,8 +601,10 @@ else
 endif
 
 # Lockstep comparison with metal revision 1
-# Every run of the locked bench is played into metal revision 1's RTL and into the low-power RTL, and every output
-# port must agree in every cycle. lockstep-fails plays the runs into a copy of the low-power sources whose passes
+# Every run of metal revision 1's bench is played into metal revision 1's RTL and into the low-power RTL, and every
+# output port must agree in every cycle. The low-power bench's run that adds the cases lp_disable, lp_first_commit
+# and lp_axi_cut to metal revision 1's last run is not compared, since those cases check three mends of the
+# low-power RTL that metal revision 1 fails; metal revision 1's own run is compared in its place. lockstep-fails plays the runs into a copy of the low-power sources whose passes
 # start one cycle late, which must fail with the first differing cycle and port named. A run's trace is kept with
 # the hash of its inputs, so lockstep-fails takes metal revision 1's traces from lockstep when nothing has changed.
 ifeq ($(REVISION),lp)
@@ -617,7 +620,9 @@ LOCKSTEP_TIMEOUT_S ?= 300
 LOCKSTEP_LATE := tests/lockstep/late_pass.patch
 LOCKSTEP = python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE)=$(LOCKSTEP_REFERENCE_DESIGN) \
   --candidate $(REVISION)=$(DESIGN) --trace-module tb/lockstep_trace.sv --simulate tools/lockstep_sim.sh \
-  --models $(FOURSTATE_MODELS) --jobs $(LOCKSTEP_JOBS) --timeout $(LOCKSTEP_TIMEOUT_S) --work $(LOCKSTEP_DIR)
+  --models $(FOURSTATE_MODELS) --jobs $(LOCKSTEP_JOBS) --timeout $(LOCKSTEP_TIMEOUT_S) --work $(LOCKSTEP_DIR) \
+  --candidate-only $(LOCKSTEP_CANDIDATE_ONLY)
+LOCKSTEP_CANDIDATE_ONLY := $(if $(filter edch_lp,$(REVISION)),+test=mr1_drain+mr1_cancel+mr1_resets+lp_disable+lp_first_commit+lp_axi_cut,+test=mr1_lp)
 
 .PHONY: lockstep lockstep-fails lockstep-reference
 
@@ -627,6 +632,26 @@ lockstep-reference:
 
 lockstep: sources lockstep-reference
 	$(PINNED) $(LOCKSTEP)
+
+# The low-power cases fail on the low-power RTL without eco/lp/rtl_mends.patch, each at its own fault: a copy of the
+# sources with the patch taken out plays the three cases, and every run must end in BENCH FAIL.
+MENDS_CASES := lp_disable lp_first_commit lp_axi_cut
+MENDS_DIR := $(BUILD)/mends_fails
+
+.PHONY: mends-fails
+mends-fails: sources
+	@$(if $(LOW_POWER),true,echo "mends-fails runs with REVISION=lp or REVISION=edch_lp"; exit 1)
+	rm -rf $(MENDS_DIR) && mkdir -p $(MENDS_DIR)/src && cp -r $(SOURCE_COPY)/rtl $(SOURCE_COPY)/tb $(MENDS_DIR)/src/
+	patch -R -d $(MENDS_DIR)/src -p1 -s --no-backup-if-mismatch < eco/lp/rtl_mends.patch
+	python3 scripts/design_copy.py $(DESIGN) $(SOURCE_COPY) $(MENDS_DIR)/src $(MENDS_CASES) > $(MENDS_DIR)/design.json
+	: > $(MENDS_DIR)/no_checks.sv
+	@PINNED='$(PINNED)' tools/bench_checks.sh $(MENDS_DIR)/design.json $(MENDS_DIR)/no_checks.sv $(MENDS_DIR)/runs \
+	  $(FOURSTATE_MODELS) > $(MENDS_DIR)/runs.log 2>&1; cat $(MENDS_DIR)/runs.log | grep -v '^ '
+	@for case in $(MENDS_CASES); do \
+	  grep -q "^BENCH FAIL" $(MENDS_DIR)/runs/test=$$case.log \
+	    || { echo "$$case did not fail on the RTL without the mends"; exit 1; }; \
+	  grep -m 1 "^BENCH ERROR" $(MENDS_DIR)/runs/test=$$case.log; done
+	@echo "each low-power case failed on the RTL without the mends, as it must"
 
 lockstep-fails: sources lockstep-reference
 	@mkdir -p $(LOCKSTEP_DIR)

@@ -127,7 +127,8 @@ SLVERR. ``s_axi_rdata`` and ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low,
 
 An access to an AXI-domain register is answered in the cycle after it is accepted. An access to a core-domain register
 or to the user table takes the core handshake, two to eight ``axi_clk`` cycles, and is answered at once with SLVERR
-while the core is in reset. Writes to read-only registers are ignored and answered OKAY. Addresses that are not listed
+while the core is in reset. The first such access after an AXI reset alone may first wait for the core to finish an
+access that the reset cut, which adds up to three ``axi_clk`` cycles. Writes to read-only registers are ignored and answered OKAY. Addresses that are not listed
 are answered SLVERR. So is every address that is not a multiple of four, by the AXI domain in the cycle after it is
 accepted, without reaching the core.
 
@@ -202,9 +203,9 @@ to                                     ``w`` of user ``u``
 ``0xFFF``
 ========= ===================== ====== =========================================================================
 
-A write to ``USER_ENABLE*`` takes effect at the next commit, when the sequencer samples the bits. Clearing a user's
-enable also clears its state-valid bit, and setting it leaves the bit clear, so the user is cleaned from its next
-frame start. In the final drop the commit that disables a user also clears its E-DCH valid flag. The base answers
+A write to ``USER_ENABLE*`` takes effect at the next commit, when the sequencer samples the bits. The commit that
+samples a user's enable bit as 0 clears its state-valid bit, and a disable that is undone before the next commit
+changes nothing. A user enabled again is cleaned from its next frame start. In the final drop the commit that disables a user also clears its E-DCH valid flag. The base answers
 ``0x124`` and ``0x128`` with SLVERR, as every address that it does not list. Release 1.1's layouts answer ``0x12C``
 with SLVERR too. The user table window covers all 256 words of the SRAM, users above ``USERS`` included.
 
@@ -226,8 +227,8 @@ Where requests meet
   ``s_axi_awready`` rises sees the old value; in between either outcome is allowed. The same holds for writes of
   ``USER_ENABLE0`` and ``USER_ENABLE1``. An early commit, or a commit in the completing cycle, samples the bit for the
   next slot and changes nothing in the slot before it.
-* Software writes words 2 and 3 of a user only while the user is disabled. The block writes them in every pass, so a
-  write to an enabled user's states may be overwritten.
+* Software changes a user's word 0, 2 or 3 only once a commit has sampled the user disabled, since the passes of the
+  slot under way still read word 0 and write words 2 and 3.
 * The pilot table is read while chips are made. Software changes it only while no user is enabled; otherwise a pass
   under way may use the old or the new value.
 

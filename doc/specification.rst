@@ -274,13 +274,17 @@ held invalid as below, and the sticky ``STEP`` bit is set. The step costs at mos
 State validity
 --------------
 
-Each user has an enable bit and a state-valid bit in reset flops. A core reset, an abandoned slot, a disable or a step
-beyond the bound clears the state-valid bit. A pass whose state is invalid runs as usual, but its chips contribute
+Each user has an enable bit and a state-valid bit in reset flops. A core reset, an abandoned slot, a step beyond the
+bound, or a commit that samples the user's enable bit as 0 clears the state-valid bit. A disable that is undone before
+the next commit changes nothing, and the slot committed before the disable keeps the user's passes in both windows. A
+pass whose state is invalid runs as usual, but its chips contribute
 nothing until it reaches chip 0 of a user frame. There the generators load, the chips from there on contribute and the
 state is valid again, so the saves that follow are valid. A user whose pass meets no frame start adds nothing, and an
 enabled user with all-zero taps still makes its passes and saves its states but adds nothing.
 
-So a newly enabled user, or every user after a reset or an abandoned slot, is cleaned from its own next frame start.
+So a newly enabled user, a user enabled again, or every user after a reset or an abandoned slot, is cleaned from its
+own next frame start. Software changes a user's word 0, 2 or 3 only once a commit has sampled the user disabled, since
+the passes of the slot under way still read word 0 and write words 2 and 3.
 
 Decided bits
 ============
@@ -408,7 +412,9 @@ Minimum lengths
 ``rst_n`` must be low for at least 4 rising edges of ``clk`` and ``axi_aresetn`` for at least 2 rising edges of
 ``axi_clk`` (44.4 ns each). Four core cycles make sure that the AXI domain, which samples the core's reset state on
 every ``axi_clk`` edge, sees every core reset at least once, so that it can close a transfer that the core dropped.
-Every other pipeline and handshake is cleared by one edge of its own reset.
+Every other pipeline and handshake is cleared by one edge of its own reset, except a core access that an AXI reset
+alone cuts: the core completes it, and the slave waits for it before it starts the next (Register transfers between
+the domains).
 
 Core reset alone
 ----------------
@@ -452,14 +458,18 @@ C1 + n      The register or user-table access is done (``n`` is 1 for a register
 A1          On the next ``axi_clk`` edge the slave takes the response, lowers ``core_request`` and answers the
             master.
 A1 + 1 clk  The core sees the request low and lowers ``core_acknowledge``. The slave starts no new access until it
-            has seen it low.
+            sees the core idle: ``core_acknowledge`` low, and ``core_busy`` low, which the core holds high from C1
+            until it raises ``core_acknowledge``.
 =========== =================================================================================================
 
 An AXI reset (internal, on an ``axi_clk`` edge) in each cycle:
 
 * at or before A0: no request is raised, and the access does not happen;
 * after A0, until A1: the core has captured the access at C1 and completes it, so a write takes effect in full; the
-  master gets no response because it is in reset too;
+  master gets no response because it is in reset too. The slave starts the next core access only once the core has
+  answered this one and lowered ``core_acknowledge``. The reset lasts at least four ``clk`` cycles and a new access
+  reaches A0 at least four more after it, while the cut access is done by C1 + 12, so the first access after the
+  reset waits up to three ``axi_clk`` cycles longer than usual;
 * after A1: the transfer is complete.
 
 A core reset (internal, on a ``clk`` edge) in each cycle:
@@ -473,8 +483,10 @@ A core reset (internal, on a ``clk`` edge) in each cycle:
   acknowledge before the reset, otherwise SLVERR;
 * after A1: the transfer is complete, and the acknowledge falls with the reset.
 
-After either reset both sides of the handshake are idle, because the reset clears ``core_request`` or
-``core_acknowledge`` and the other side follows it down.
+After a core reset both sides of the handshake are idle, because the reset clears ``core_acknowledge`` and
+``core_busy`` and the slave answers SLVERR. After an AXI reset alone the slave is idle, and the core either is idle or
+completes the access that it captured and then follows ``core_request`` down; the slave waits for that, so the core
+captures every access that the slave raises.
 
 Core events reach the AXI domain as toggle flops that the slave compares with its own copies. While the slave sees
 the core in reset it loads its copies with zero, the core's reset value, so a core reset raises no event.

@@ -256,6 +256,8 @@ def main():
     parser.add_argument("--patch", help="patch for a copy of the candidate's sources")
     parser.add_argument("--patch-root", help="the candidate's source folder that the patch applies to")
     parser.add_argument("--stop-at-difference", action="store_true", help="stop every run once a case differs")
+    parser.add_argument("--candidate-only", nargs="+", default=[], metavar="PLUSARGS",
+                        help="bench runs that only the candidate plays, since the reference fails them")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -271,12 +273,24 @@ def main():
             sys.exit("lockstep: --patch needs --patch-root")
         candidate.apply_patch(args.patch, args.patch_root)
 
-    # Both revisions must play the same bench runs at the same period.
+    # Every run of the reference's bench is played into both revisions at the same period. The candidate's bench
+    # must list the same runs, except that each run named as the candidate's own takes the place of the reference's
+    # run in the same position. Those are not compared: they hold cases that the reference fails.
     cases = reference.bench["plusargs"]
     if len(set(cases)) != len(cases):
         sys.exit(f"lockstep: {reference.design_path} lists a bench run twice")
-    if candidate.bench["plusargs"] != cases:
+    own = args.candidate_only
+    listed = candidate.bench["plusargs"]
+    if len(listed) != len(cases):
         sys.exit(f"lockstep: {reference.design_path} and {candidate.design_path} list different bench runs")
+    for theirs, ours in zip(cases, listed):
+        if theirs != ours and ours not in own:
+            sys.exit(f"lockstep: {candidate.design_path} lists {ours} where {reference.design_path} lists {theirs}")
+    for plusargs in own:
+        if plusargs not in listed or plusargs in cases:
+            sys.exit(f"lockstep: {plusargs} is not a run that only {candidate.design_path} lists")
+        print(f"lockstep: {case_name(plusargs)} not compared: {reference.name} fails its cases; "
+              f"{case_name(cases[listed.index(plusargs)])} is compared in its place", flush=True)
     if candidate.period != reference.period or candidate.bench["top"] != reference.bench["top"]:
         sys.exit(f"lockstep: {reference.design_path} and {candidate.design_path} differ in the bench or the period")
     ports = sorted(set(reference.output_ports()) | set(candidate.output_ports()))
@@ -342,7 +356,8 @@ def main():
                     stop_runs(stop)
 
     print(f"lockstep: {names[1]} against {names[0]}, {passed + failed} of {len(cases)} runs compared, "
-          f"{cycles_total} cycles alike, {time.monotonic() - began:.0f} s")
+          f"{cycles_total} cycles alike, {time.monotonic() - began:.0f} s; {len(own)} of {names[1]}'s runs "
+          f"not compared")
     if not_run:
         print(f"lockstep: {not_run} runs stopped or not started after the first difference")
     if passed + failed + not_run != len(cases):

@@ -433,7 +433,8 @@ bind slot_sequencer sequencer_gate_checks u_lp_gate_checks (
                     phase == ABANDON_FINISH),
   .users           (phase == WINDOW_START || launch),
   .pass            (launch),
-  .valid           (event_abandoned || pass_finished || |(user_state_valid & ~user_enable)),
+  .valid           (event_abandoned || pass_finished || (tap_commit_seen && ended_valid &&
+                    |(user_state_valid & ~user_enable))),
   .position        (phase == DRAIN && phase_next == CLEANING),
   .since_end       (slot_end || since_end != WAIT_BITS'(LATE_BITS_CYCLES)),
   .since_committed ((tap_commit_seen && ended_valid) || since_committed_end != WAIT_BITS'(LATE_BITS_CYCLES)),

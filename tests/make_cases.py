@@ -2216,6 +2216,151 @@ def case_mr1_resets():
     return run
 
 
+# Cases of the low-power layouts' RTL
+
+def enable_write_job(run, cycle, mask):
+    """A USER_ENABLE0 write in an exact cycle, with the AXI master idle by then."""
+    def job():
+        assert run.axi_free <= cycle - 4, f"{run.case.name}: USER_ENABLE0 write at {cycle} queued behind {run.axi_free}"
+        run.write(cycle, registers.USER_ENABLE0, mask)
+    return job
+
+
+def case_lp_disable():
+    """A user disabled in the wait before window 1 keeps its window 1 pass and goes from the next commit on, and a
+    disable undone before the next commit changes nothing."""
+    run, ready = start_run("lp_disable", "USER_ENABLE0 written between two commits: a user disabled before window 1 "
+                           "is cleaned in that window and gone from the next commit, a disable undone before the "
+                           "next commit changes nothing, a user enabled again is cleaned from its next frame start.",
+                           41, metal=1)
+    rng = run.rng
+    users = {number: random_user(rng, offsets=[0]) for number in range(3)}
+    slots = 9
+    traffic = Traffic(run, users, slots=slots, period=period_for(len(users)), tail=WORD_TAIL)
+    for slot in range(slots):
+        traffic.taps[slot] = {number: random_fingers(rng, 300 + 400 * number, 60, 150) for number in users}
+    # User 2 is disabled 12,000 cycles after slot 2 ends, in the wait before window 1, and the commit of slot 3 is
+    # the first to sample it; it is enabled again for slot 5. User 0 is disabled after slot 6's commit and enabled
+    # again before slot 7's.
+    traffic.enables = {0: set(users), 3: {0, 1}, 5: set(users)}
+    traffic.commit_delays = {slot: 200 + 700 * slot for slot in range(slots)}
+    traffic.decided = random_decided(rng, users)
+    traffic.table_checks = {slot: tuple(users) for slot in range(slots)}
+    traffic.cycles = traffic.sample_cycles(ready + 64)
+    disable = traffic.slot_end(2) + 12000
+    traffic.axi_jobs.append((disable, enable_write_job(run, disable, mask_of({0, 1}))))
+    undone = traffic.slot_end(6) + 12000
+    traffic.axi_jobs.append((undone, enable_write_job(run, undone, mask_of({1, 2}))))
+    traffic.axi_jobs.append((undone + 4000, enable_write_job(run, undone + 4000, mask_of(users))))
+    with_signal(traffic)
+    result = traffic.build(ready)
+    assert 2 in {r.user for r in result.passes if r.slot == 2 and r.window == 1 and r.live_from is not None}
+    assert not any(r.user == 2 for r in result.passes if r.slot in (3, 4))
+    assert all(result.valid_after_slot[2][number] for number in users)
+    assert not result.valid_after_slot[3][2] and result.valid_after_slot[6][0] and result.valid_after_slot[7][0]
+    run.later(traffic.cycles[-1])
+    run.later(run.end | 1)
+    return run
+
+
+def case_lp_first_commit():
+    """Commits before the first slot end after a reset are ignored and raise no TIMING; a second commit in a slot
+    after it still does."""
+    run, ready = start_run("lp_first_commit", "Commits before the first slot end after a reset, one before any "
+                           "sample and one inside the first slot, raise no TIMING; a second commit in one slot does.",
+                           42, metal=1)
+    timing = 1 << EVENT_BITS["timing"]
+    start = run.axi_free + 200
+    run.case.commit(start - 100)
+    samples = block.SLOT_SAMPLES + 200
+    for index in range(samples):
+        value = int(run.rng.integers(-60, 61))
+        run.case.sample(start + 4 * index, value, -value, slot_start=index % block.SLOT_SAMPLES == 0,
+                        frame_start=index == 0)
+    run.case.commit(start + 4 * 100)
+    check = start + 4 * 200
+    run.read(check, registers.IRQ_STATUS, 0)
+    run.case.irq(run.axi_free, 0)
+    # The first slot end, its commit, and a second commit in the same slot
+    end = start + 4 * block.SLOT_SAMPLES
+    run.case.commit(end + 600)
+    run.case.commit(end + 700)
+    run.read(end + 800, registers.IRQ_STATUS, timing, mask=timing)
+    run.later(start + 4 * samples)
+    run.later(run.end | 1)
+    return run
+
+
+AXI_CUT_FIELDS = range(-24, 41, 2)
+
+
+def case_lp_axi_cut():
+    """An AXI reset at its minimum length cuts a user-table read that waits for the table port; the read or the
+    write presented in the first cycle after the release gets its own answer."""
+    run, ready = start_run("lp_axi_cut", "AXI resets of minimum length that cut a user-table read while decided "
+                           "fields and a regenerator load hold the table port; a read and a write presented in the "
+                           "first cycle after each release.", 43, metal=1)
+    rng = run.rng
+    users = {number: random_user(rng, offsets=[number]) for number in range(2)}
+    parked = {20: "x", 21: "y"}
+    field_user = 22
+    period = period_for(len(users)) + 4000
+    # Rounds: (what comes after the release, clk cycles from the commit's edge to the edge that takes the cut read)
+    rounds = [("read", 3), ("write", 3), ("read", 1), ("write", 5), ("read", 7), ("write", 1)]
+    slots = len(rounds) + 3
+    traffic = Traffic(run, users, slots=slots, period=period, tail=WORD_TAIL)
+    for slot in range(slots):
+        traffic.taps[slot] = {number: random_fingers(rng, 300 + 400 * number, 60, 150) for number in users}
+    traffic.enables = {0: set(users)}
+    traffic.decided = random_decided(rng, users)
+    traffic.table_checks = {slot: tuple(users) for slot in range(slots)}
+    traffic.cycles = traffic.sample_cycles(ready + 64)
+    values = {number: int(rng.integers(0, 1 << 32)) for number in parked}
+    for number in parked:
+        run.write(ready, registers.user_table_address(number, 0, 0), values[number])
+    cuts = []
+    for index, (kind, distance) in enumerate(rounds):
+        slot = index + 1
+        commit = traffic.commit_cycle(slot)
+        taken = commit + distance
+        if taken % 2:
+            taken += 1
+            traffic.commit_delays[slot] = traffic.commit_delays.get(slot, 600) + 1
+            commit = traffic.commit_cycle(slot)
+        cuts.append(taken)
+        for offset in AXI_CUT_FIELDS:
+            run.case.decided(taken + offset, field_user, (slot + offset // 2) % 3, registers.FIELD_TPC,
+                             int(rng.integers(0, 4)))
+        new = int(rng.integers(0, 1 << 32))
+
+        def job(taken=taken, kind=kind, new=new):
+            queued = taken - 6
+            assert run.axi_free <= queued - 8, f"{run.case.name}: cut read at {taken} queued behind {run.axi_free}"
+            x_address = registers.user_table_address(20, 0, 0)
+            y_address = registers.user_table_address(21, 0, 0)
+            run.read(queued, x_address, values[20], flags=FLAG_CUT_OK | FLAG_ANY_RESPONSE)
+            back = run.reset(taken, core=False, axi=True)
+            run.axi_free = taken
+            if kind == "read":
+                run.read(taken + 1, y_address, values[21])
+            else:
+                run.write(taken + 1, y_address, new)
+                values[21] = new
+            run.read(run.axi_free, y_address, values[21])
+            run.read(run.axi_free, x_address, values[20])
+            run.read(run.axi_free, registers.IRQ_ENABLE, 0)
+            run.write(run.axi_free, registers.IRQ_ENABLE, ALL_EVENTS)
+            assert back <= run.axi_free
+
+        traffic.axi_jobs.append((taken - 6, job))
+    traffic.axi_resets = cuts
+    with_signal(traffic)
+    traffic.build(run.axi_free)
+    run.later(traffic.cycles[-1])
+    run.later(run.end | 1)
+    return run
+
+
 def joined_case(name, description, runs):
     """One case that plays several in turn, each from its own cycle 0 one cycle after the one before ends."""
     joined = CaseWriter(name, description)
@@ -2241,11 +2386,17 @@ def joined_case(name, description, runs):
 
 
 MR1_CASES = ("mr1_drain", "mr1_cancel", "mr1_resets")
+LP_CASES = ("lp_disable", "lp_first_commit", "lp_axi_cut")
 
 
 def case_mr1():
     return joined_case("mr1", "Metal revision 1's cases in one run: " + ", ".join(MR1_CASES) + ".",
                        [CASES[name]() for name in MR1_CASES])
+
+
+def case_mr1_lp():
+    return joined_case("mr1_lp", "Metal revision 1's and the low-power layouts' cases in one run: "
+                       + ", ".join(MR1_CASES + LP_CASES) + ".", [CASES[name]() for name in MR1_CASES + LP_CASES])
 
 
 CASES = {
@@ -2274,6 +2425,10 @@ CASES = {
     "mr1_drain": case_mr1_drain,
     "mr1_resets": case_mr1_resets,
     "mr1": case_mr1,
+    "lp_disable": case_lp_disable,
+    "lp_first_commit": case_lp_first_commit,
+    "lp_axi_cut": case_lp_axi_cut,
+    "mr1_lp": case_mr1_lp,
 }
 
 

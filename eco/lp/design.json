@@ -71,7 +71,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=collisions",
       "+test=slot_edges",
-      "+test=mr1"
+      "+test=mr1_lp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,7 +71,7 @@
       "+test=slot_edges",
       "+test=edch_decided+edch_core_reset+edch_tti2+edch_tti10+edch_delays+edch_far_delays",
       "+test=edch_enable+edch_timing+edch_gain+edch_worst",
-      "+test=mr1_drain+mr1_cancel+mr1_resets"
+      "+test=mr1_drain+mr1_cancel+mr1_resets+lp_disable+lp_first_commit+lp_axi_cut"
     ]
   },
   "spec": "doc/specification.rst",
