@@ -4,8 +4,10 @@ TOP := quinag_pic
 
 # Revision: base, or edch (the final drop). The final drop's RTL and bench are the base's with the patches
 # in eco/edch/ applied to a copy under build/edch/src/, and its layout starts from the base's final database.
-# mr1 and edch_mr1 are metal revision 1 of each, on their released layouts. lp and edch_lp are the low-power
-# layouts: metal revision 1's sources with eco/lp/rtl.patch applied last, laid out in full in the base's outline.
+# mr1 and edch_mr1 are metal revision 1 of each; here they give only their sources and bench, which the low-power
+# layouts build on (their layouts are release 1.2's, made by a metal change that runs at commit 543ae1c). lp and
+# edch_lp are the low-power layouts: metal revision 1's sources with eco/lp/rtl.patch and eco/lp/rtl_mends.patch
+# applied last, laid out in full in the base's outline.
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD := build
@@ -26,9 +28,7 @@ SOURCE_COPY := $(BUILD)/src
 BENCH_DIR := $(SOURCE_COPY)/tb
 SIGNOFF_CONFIG := signoff/quinag_pic_mr1.toml
 ECO_PATCH_DIRS := eco/mr1
-RELEASED := build/flow
-RELEASED_REVISION := base
-ECO_NETS := eco/mr1/nets_base.tcl
+RTL_ONLY := yes
 else ifeq ($(REVISION),edch_mr1)
 BUILD := build/edch_mr1
 DESIGN := eco/mr1/design_edch.json
@@ -36,9 +36,7 @@ SOURCE_COPY := $(BUILD)/src
 BENCH_DIR := $(SOURCE_COPY)/tb
 SIGNOFF_CONFIG := signoff/quinag_pic_edch_mr1.toml
 ECO_PATCH_DIRS := eco/edch eco/mr1
-RELEASED := build/edch/flow
-RELEASED_REVISION := edch
-ECO_NETS := eco/mr1/nets_edch.tcl
+RTL_ONLY := yes
 else ifeq ($(REVISION),lp)
 BUILD := build/lp
 DESIGN := eco/lp/design.json
@@ -59,6 +57,16 @@ BASE_FINAL_DB := build/flow/6_final.odb
 LOW_POWER := edch
 else
 $(error REVISION is base, edch, mr1, edch_mr1, lp or edch_lp, not $(REVISION))
+endif
+
+# Metal revision 1's layout change on release 1.1's layouts (flow/mr1_eco.tcl, flow/mr1_route.tcl,
+# flow/mr1_final.tcl, flow/mr1_picture.py, flow/fill_eco.py, scripts/splice_routes.py, scripts/mask_list*.py and
+# eco/mr1/nets_*.tcl) stays in the tree outside the build; it runs at commit 543ae1c.
+RTL_GOALS := sources bench bench-checks ci-bench ci-signoff mutants
+ifdef RTL_ONLY
+ifneq ($(filter-out $(RTL_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error REVISION=$(REVISION) serves only $(RTL_GOALS) here; its layouts are built at commit 543ae1c)
+endif
 endif
 
 # Stage scripts. The low-power layouts take scripts of their own for the stages that they change, so the
@@ -132,7 +140,6 @@ FLOW_ENV := FLOW_TOP='$(TOP)' FLOW_DIR='$(FLOW_DIR)' FLOW_NETLIST='$(SYNTH_DIR)/
   FLOW_LIBS='$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)' FLOW_LIBS_FAST='$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)' \
   FLOW_RCX='$(EXTRACTION_RULES)' FLOW_TOOL_SETUP='$(LAYOUT_SETUP)' FLOW_TOOL_PROCS='$(LAYOUT_PROCS)' \
   FLOW_BASE_DB='$(BASE_FINAL_DB)' FLOW_BASE_FLOORPLAN='$(FLOW_DIR)/base_floorplan.def'
-FLOW_ENV += $(if $(RELEASED),ECO_NETS='$(ECO_NETS)' RELEASED_DIR='$(RELEASED)')
 FLOW_ENV += $(if $(LOW_POWER),FLOW_TOOL_PROCS_LP='$(LAYOUT_PROCS_LP)')
 
 .PHONY: all synth counts floorplan gpl place cts grt route eco gds final layout equiv picture clean-flow FORCE
@@ -223,10 +230,6 @@ $(eval $(call stamp,eco,$(ECO_INPUTS),))
 
 GDS_INPUTS := $(FLOW_DIR)/6_final.def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) \
   flow/gds.py flow/fill.py
-ifdef RELEASED
-GDS_INPUTS := $(FLOW_DIR)/6_final.def $(RELEASED)/6_final.gds $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(LAYER_MAP) \
-  $(CELL_GDS) $(SRAM_GDS) flow/gds.py flow/fill_eco.py
-endif
 $(eval $(call stamp,gds,$(GDS_INPUTS),))
 
 PICTURE_INPUTS := $(FLOW_DIR)/3_detail_place.def flow/picture.tcl
@@ -297,7 +300,6 @@ route: $(FLOW_DIR)/5_3_fill.odb
 $(FLOW_DIR)/5_3_fill.odb: $(STAMPS)/route.sha
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/logs/5_2_detail_route.log)
 
-ifndef RELEASED
 # ECO on the routed database: hold at the fast corner alone, then setup and slew repair, the changed
 # nets routed again, fill, and the final database, DEF and netlist
 eco: $(FLOW_DIR)/6_final.odb
@@ -318,46 +320,6 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
 	$(PINNED) $(GDS_TOOL) -b -r flow/fill.py -rd gds_file=$(FLOW_DIR)/6_merged.gds -rd filled_file=$@ \
 	  > $(FLOW_DIR)/logs/6_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/6_fill.log; exit 1; }
-else
-# Metal revision 1 on the released routed database: spare cells wired in and pins moved (flow/mr1_eco.tcl), the
-# touched nets routed on Metal1 to Metal3 in a scratch session with every other wire held (flow/mr1_route.tcl),
-# the routes spliced into the DEF, and the final database with its checks and timing (flow/mr1_final.tcl)
-$(eval $(call stamp,eco_netlist,$(RELEASED)/6_final.odb $(RELEASED)/reports/scan_chains.tsv $(KIT_VIEWS) \
-  flow/settings.tcl $(LAYOUT_PROCS) flow/spares.tcl flow/mr1_eco.tcl $(ECO_NETS),))
-$(eval $(call stamp,eco_route,$(FLOW_DIR)/6_1_eco_netlist.def $(KIT_VIEWS) flow/settings.tcl $(LAYOUT_PROCS) \
-  flow/mr1_route.tcl,))
-$(eval $(call stamp,eco_final,$(FLOW_DIR)/6_1_eco_netlist.def $(FLOW_DIR)/6_2_eco_routes.def scripts/splice_routes.py \
-  $(FUNC_SDC) $(ROUTE_VIEWS) $(LAYOUT_SETUP) flow/settings.tcl $(LAYOUT_PROCS) flow/mr1_final.tcl flow/corner_report.tcl,))
-
-$(RELEASED)/6_final.odb $(RELEASED)/6_final.gds $(RELEASED)/reports/scan_chains.tsv: FORCE
-	$(MAKE) --no-print-directory REVISION=$(RELEASED_REVISION) gds
-
-eco: $(FLOW_DIR)/6_final.odb
-
-$(FLOW_DIR)/6_1_eco_netlist.def: $(STAMPS)/eco_netlist.sha
-	$(call layout,flow/mr1_eco.tcl,$(FLOW_DIR)/logs/6_1_eco_netlist.log)
-
-$(FLOW_DIR)/6_2_eco_routes.def: $(STAMPS)/eco_route.sha
-	$(call layout,flow/mr1_route.tcl,$(FLOW_DIR)/logs/6_2_eco_route.log)
-
-$(FLOW_DIR)/6_final.odb: $(STAMPS)/eco_final.sha
-	python3 scripts/splice_routes.py $(FLOW_DIR)/6_1_eco_netlist.def $(FLOW_DIR)/6_2_eco_routes.def \
-	  $(FLOW_DIR)/eco_nets.tsv $(FLOW_DIR)/6_2_spliced.def
-	$(call layout,flow/mr1_final.tcl,$(FLOW_DIR)/logs/6_3_final.log)
-
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
-
-# GDS: the changed DEF merged with the cell layouts, and the released fill less the squares that the new
-# wiring needs
-gds: $(FLOW_DIR)/6_final.gds
-
-$(FLOW_DIR)/6_final.gds: $(STAMPS)/gds.sha
-	$(call merge_gds,flow/gds.py,$(FLOW_DIR)/logs/6_gds.log,$(FLOW_DIR)/6_final.def,$(FLOW_DIR)/6_merged.gds,\
-	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),$(CELL_GDS) $(SRAM_GDS))
-	$(PINNED) $(GDS_TOOL) -b -r flow/fill_eco.py -rd released_file=$(RELEASED)/6_final.gds \
-	  -rd gds_file=$(FLOW_DIR)/6_merged.gds -rd filled_file=$@ \
-	  > $(FLOW_DIR)/logs/6_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/6_fill.log; exit 1; }
-endif
 
 # Routed layout picture
 final: $(REPORTS)/route.png
@@ -365,17 +327,6 @@ final: $(REPORTS)/route.png
 $(REPORTS)/route.png: $(STAMPS)/route_picture.sha
 	$(PINNED) $(GDS_TOOL) -b -r flow/route_picture.py -rd gds_file=$(FLOW_DIR)/6_final.gds -rd png_file=$@ \
 	  > $(FLOW_DIR)/logs/route_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/route_picture.log; exit 1; }
-
-ifdef RELEASED
-# The change over its area, from the merged GDS files before fill
-final: $(REPORTS)/change.png
-
-$(REPORTS)/change.png: $(FLOW_DIR)/6_final.gds $(RELEASED)/6_final.gds flow/mr1_picture.py
-	$(PINNED) $(GDS_TOOL) -b -r flow/mr1_picture.py -rd released_file=$(RELEASED)/6_merged.gds \
-	  -rd changed_file=$(FLOW_DIR)/6_merged.gds -rd def_file=$(FLOW_DIR)/6_final.def \
-	  -rd spares_file=$(FLOW_DIR)/eco_spares.tsv -rd png_file=$@ \
-	  > $(FLOW_DIR)/logs/change_picture.log 2>&1 || { tail -30 $(FLOW_DIR)/logs/change_picture.log; exit 1; }
-endif
 
 layout: gds final
 
@@ -466,33 +417,33 @@ mutants: sources
 readme-picture: $(REPORTS)/route.png
 	convert $(REPORTS)/route.png -resize 900x -colors 64 +dither \
 	  doc/images/layout$(if $(filter-out base,$(REVISION)),_$(REVISION)).png
-	$(if $(RELEASED),convert $(REPORTS)/change.png -resize 900x -colors 64 +dither doc/images/change_$(REVISION).png)
 
-# Whole sign-off of the revisions that go to new masks: the six layouts to GDS (the final drop's starts from the
-# base's final database, each metal revision from its released one, and the low-power layouts from the base's
-# outline), a check that the four released layouts equal release 1.2's, then metal revision 1's pair side by side
-# and the low-power pair, since four at once need more memory than the machine has, and then the project's own
-# checks of each. Every revision is signed off even when another's run fails. Each run writes its figures to
-# runs/signoff.csv, which a release run then compares with. signoff-release-1-1 reruns the superseded pair.
-SIGNOFF_PAIRS := mr1:quinag_pic_mr1,edch_mr1:quinag_pic_edch_mr1 lp:quinag_pic_lp,edch_lp:quinag_pic_edch_lp
+# Whole sign-off of the revisions that go to new masks: release 1.1's two layouts to GDS (the final drop's starts
+# from the base's final database) and a check that they equal their released form, then the low-power layouts from
+# the base's outline, their whole sign-offs side by side, and the project's own checks of each. Each revision is
+# signed off even when the other's run fails. Each run writes its figures to runs/signoff.csv, which a release run
+# then compares with. signoff-release-1-1 signs off release 1.1's pair.
+SIGNOFF_PAIRS := lp:quinag_pic_lp,edch_lp:quinag_pic_edch_lp
 RELEASED_LAYOUTS := runs/release_1_2_layouts.sha256
+RELEASED_CHECKED := build/flow/6_final.def build/edch/flow/6_final.def
 
 .PHONY: signoff-release-1-1 released-layouts signoff-pairs
 signoff:
 	$(MAKE) --no-print-directory REVISION=base layout
 	$(MAKE) --no-print-directory REVISION=edch layout
-	$(MAKE) --no-print-directory REVISION=mr1 synth layout
-	$(MAKE) --no-print-directory REVISION=edch_mr1 synth layout
 	$(MAKE) --no-print-directory REVISION=lp layout
 	$(MAKE) --no-print-directory REVISION=edch_lp layout
 	status=0; $(MAKE) --no-print-directory released-layouts || status=1; \
 	  $(MAKE) --no-print-directory signoff-pairs PAIRS='$(SIGNOFF_PAIRS)' || status=1; \
-	  for revision in mr1 edch_mr1 lp edch_lp; do \
+	  for revision in lp edch_lp; do \
 	    $(MAKE) --no-print-directory REVISION=$$revision own-checks || status=1; done; \
 	  exit $$status
 
+# Release 1.1's final DEFs, as release 1.2's record of them lists them
 released-layouts:
-	sha256sum --check --strict $(RELEASED_LAYOUTS)
+	grep -F $(foreach def,$(RELEASED_CHECKED),-e '  $(def)') $(RELEASED_LAYOUTS) > build/released_layouts.sha256
+	test $$(wc -l < build/released_layouts.sha256) -eq $(words $(RELEASED_CHECKED))
+	sha256sum --check --strict build/released_layouts.sha256
 
 signoff-release-1-1:
 	$(MAKE) --no-print-directory REVISION=base layout
@@ -513,10 +464,9 @@ signoff-pairs:
 	  done; \
 	  exit $$status
 
-OWN_CHECKS := $(if $(RELEASED),check-floorplan-spare-fails,check-floorplan) check-floorplan-final \
-  check-floorplan-scan-fails check-floorplan-port-fails fourstate scanshift scanshift-fails power-sources \
-  $(if $(filter edch edch_mr1 lp edch_lp,$(REVISION)),compare-frozen compare-frozen-fails) \
-  $(if $(RELEASED),mask-list mask-list-fails) $(if $(LOW_POWER),lockstep lockstep-fails mends-fails data-buffers tree-sizes reset-slews)
+OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails fourstate \
+  scanshift scanshift-fails power-sources $(if $(filter edch lp edch_lp,$(REVISION)),compare-frozen compare-frozen-fails) \
+  $(if $(LOW_POWER),lockstep lockstep-fails mends-fails data-buffers tree-sizes reset-slews)
 
 .PHONY: signoff-revision own-checks power-sources compare-frozen compare-frozen-fails
 signoff-revision: layout
@@ -559,28 +509,6 @@ compare-frozen-fails: $(BASE_FINAL_DEF)
 	@grep -q 'FAIL macro .*u_bank_sram.u_macro .* is at' $(CHECK_DIR)/moved_macro.log \
 	  || { cat $(CHECK_DIR)/moved_macro.log; echo "the frozen comparison failed for another reason"; exit 1; }
 	@echo "the frozen comparison rejected the moved macro, as it must"
-
-# Mask list of a metal revision against its released GDS: the masks that changed, with the shapes that differ
-# on each. It fails where a base layer or a held wiring layer differs, and must fail on a copy of the released
-# GDS with one cell moved by a site.
-MASK_HELD := Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
-
-.PHONY: mask-list mask-list-fails
-mask-list: $(FLOW_DIR)/6_final.gds $(RELEASED)/6_final.gds
-	$(PINNED) python3 scripts/mask_list.py --threads $(THREADS) --held $(MASK_HELD) --tsv $(REPORTS)/masks.tsv \
-	  $(RELEASED)/6_final.gds $(FLOW_DIR)/6_final.gds > $(REPORTS)/masks.txt; status=$$?; \
-	  cat $(REPORTS)/masks.txt; exit $$status
-
-mask-list-fails: $(RELEASED)/6_final.gds
-	@mkdir -p $(CHECK_DIR)/masks
-	$(PINNED) python3 scripts/mask_list_fails.py $(RELEASED)/6_final.gds $(CHECK_DIR)/masks
-	@if $(PINNED) python3 scripts/mask_list.py --threads $(THREADS) $(RELEASED)/6_final.gds $(CHECK_DIR)/masks/moved.gds \
-	  > $(CHECK_DIR)/masks/moved.log 2>&1; then \
-	  echo "the mask list passed a GDS with a cell moved"; exit 1; fi
-	@grep -q "^base .* changed" $(CHECK_DIR)/masks/moved.log \
-	  || { cat $(CHECK_DIR)/masks/moved.log; echo "the mask list failed for another reason"; exit 1; }
-	@grep "^base .* changed\|moved" $(CHECK_DIR)/masks/moved.log | head -5
-	@echo "the mask list rejected the GDS with a cell moved, as it must"
 
 bench: sources
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
@@ -665,15 +593,13 @@ lockstep-fails: sources lockstep-reference
 	@echo "the lockstep comparison found the passes a cycle late, as it must"
 
 # Power and added cells of a routed layout, and its reset nets
-# make breakdown reads the final layout and its sign-off's outputs and builds neither. A metal revision has no
-# stages of its own before its ECO, so its cells are dated by its released layout's stages.
+# make breakdown reads the final layout and its sign-off's outputs and builds neither.
 BREAKDOWN_DIR ?= $(REPORTS)/breakdown
 BREAKDOWN_SIGNOFF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 BREAKDOWN_SPEF ?= $(wildcard $(BREAKDOWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef)
-BREAKDOWN_PLACED := $(if $(RELEASED),$(RELEASED),$(FLOW_DIR))
+BREAKDOWN_PLACED := $(FLOW_DIR)
 BREAKDOWN_STAGES := $(foreach stage,2_1_global_place 2_2_scan_stitch 3_detail_place 4_1_cts 4_2_cts_repair \
-  5_1_global_route 5_3_fill 6_1_hold 6_final,$(BREAKDOWN_PLACED)/$(stage).def) \
-  $(if $(RELEASED),$(FLOW_DIR)/6_1_eco_netlist.def)
+  5_1_global_route 5_3_fill 6_1_hold 6_final,$(BREAKDOWN_PLACED)/$(stage).def)
 BREAKDOWN_INPUTS := $(BREAKDOWN_PLACED)/1_3_grid.def $(BREAKDOWN_STAGES) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb \
   $(BREAKDOWN_SIGNOFF)/report.json $(BREAKDOWN_SIGNOFF)/power/instances.tsv
 
@@ -740,44 +666,13 @@ check-floorplan-fails:
 # The final DEF of each revision at sign-off. Utilization is left out because it holds the placed netlist, and
 # every chain must follow the stitching table through the buffers and inverter pairs that repair added.
 .PHONY: check-floorplan-final check-floorplan-scan-fails check-floorplan-port-fails
-# The metal revisions keep every released cell, so the floorplan check takes the released revision's targets
-# and port table, with the spares and the chain order that the ECO script wrote.
-FLOORPLAN_REVISION := $(or $(RELEASED_REVISION),$(LOW_POWER),$(REVISION))
-PORT_TABLE := $(or $(RELEASED),$(FLOW_DIR))/reports/port_registers.txt
-ECO_SPARES := $(if $(RELEASED),$(FLOW_DIR)/eco_spares.tsv)
+# A low-power layout takes the targets of the revision whose function it carries.
+FLOORPLAN_REVISION := $(or $(LOW_POWER),$(REVISION))
+PORT_TABLE := $(FLOW_DIR)/reports/port_registers.txt
 
-.PHONY: check-floorplan-spare-fails
 check-floorplan-final: $(FLOW_DIR)/6_final.def
 	python3 scripts/check_floorplan.py --routed --revision $(FLOORPLAN_REVISION) --settings flow/settings.tcl \
-	  --chains $(REPORTS)/scan_chains.tsv --port-cells $(PORT_TABLE) $(if $(ECO_SPARES),--used-spares $(ECO_SPARES)) \
-	  $(FLOW_DIR)/6_final.def
-
-# Two copies of a metal revision's records: the list of used spares without its first spare, which the spare
-# rule must reject with that spare named, and the chain order without the used spare flops, which the scan
-# rule must reject at the first of them.
-check-floorplan-spare-fails: $(FLOW_DIR)/6_final.def $(ECO_SPARES) $(REPORTS)/scan_chains.tsv
-	@mkdir -p $(CHECK_DIR)
-	@spare=$$(awk -F'\t' 'NR == 2 {print $$1}' $(ECO_SPARES)); \
-	test -n "$$spare" || { echo "$(ECO_SPARES) lists no spare"; exit 1; }; \
-	awk -F'\t' -v spare="$$spare" '$$1 != spare' $(ECO_SPARES) > $(CHECK_DIR)/unlisted_spare.tsv; \
-	if python3 scripts/check_floorplan.py --routed --only spares --pending /dev/null \
-	  --used-spares $(CHECK_DIR)/unlisted_spare.tsv $(FLOW_DIR)/6_final.def > $(CHECK_DIR)/unlisted_spare.log 2>&1; then \
-	  echo "the floorplan check passed a DEF with $$spare wired in but not listed"; exit 1; fi; \
-	grep -q "$$spare is wired in, but the list of used spares does not name it" $(CHECK_DIR)/unlisted_spare.log \
-	  || { cat $(CHECK_DIR)/unlisted_spare.log; echo "the floorplan check failed for another reason"; exit 1; }; \
-	echo "the floorplan check rejected $$spare, wired in but not listed, as it must"
-	@awk -F'\t' 'NR == FNR {if (FNR > 1) used[$$1]; next} !($$4 in used)' $(ECO_SPARES) $(REPORTS)/scan_chains.tsv \
-	  > $(CHECK_DIR)/chains_without_spares.tsv
-	@if cmp -s $(CHECK_DIR)/chains_without_spares.tsv $(REPORTS)/scan_chains.tsv; then \
-	  echo "the chain order holds no used spare"; exit 1; fi
-	@if python3 scripts/check_floorplan.py --routed --only scan --pending /dev/null \
-	  --chains $(CHECK_DIR)/chains_without_spares.tsv --used-spares $(ECO_SPARES) $(FLOW_DIR)/6_final.def \
-	  > $(CHECK_DIR)/chains_without_spares.log 2>&1; then \
-	  echo "the floorplan check passed a chain order without the used spare flops"; exit 1; fi
-	@grep -q 'holds spare_[^ ]* at position' $(CHECK_DIR)/chains_without_spares.log \
-	  || { cat $(CHECK_DIR)/chains_without_spares.log; echo "the floorplan check failed for another reason"; exit 1; }
-	@grep 'holds spare_[^ ]* at position' $(CHECK_DIR)/chains_without_spares.log | sed 's/^FAIL scan: //; s/^ *//'
-	@echo "the floorplan check rejected the chain order without the used spare flops, as it must"
+	  --chains $(REPORTS)/scan_chains.tsv --port-cells $(PORT_TABLE) $(FLOW_DIR)/6_final.def
 
 # A copy of the final DEF with rx_valid's register moved 400 um into the block must be rejected.
 MOVED_PORT := rx_valid
@@ -872,14 +767,11 @@ VIEW_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
 VIEW_SDC := constraints/views.sdc
 FLOW_ENV += VIEW_DIR='$(VIEW_DIR)' VIEW_REVISION='$(REVISION)' VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_SDC='$(VIEW_SDC)'
 
-.PHONY: views views-revision views-check-fails pin-order-compare pin-order-fails abstract-check-fails \
-  views-release-compare
+.PHONY: views views-revision views-check-fails pin-order-compare pin-order-fails abstract-check-fails
 
 views:
 	$(MAKE) --no-print-directory REVISION=base views-revision
 	$(MAKE) --no-print-directory REVISION=edch views-revision
-	$(MAKE) --no-print-directory REVISION=mr1 views-revision views-release-compare
-	$(MAKE) --no-print-directory REVISION=edch_mr1 views-revision views-release-compare
 	$(MAKE) --no-print-directory REVISION=lp views-revision views-pin-compare
 	$(MAKE) --no-print-directory REVISION=edch_lp views-revision views-pin-compare
 	$(MAKE) --no-print-directory pin-order-compare pin-order-fails views-check-fails abstract-check-fails
@@ -954,24 +846,6 @@ $(VIEW_DIR)/check/compare_$(1).txt: $(VIEW_DIR)/check/block_$(1).tsv $(VIEW_DIR)
 	@mv $$@.new $$@ && tail -1 $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rule,$(corner))))
-
-# A metal revision must offer the chip its release's abstract and pins: every pin and the obstructions of the LEF
-# equal, in any order, and the pin order table equal. A copy of the released abstract with its shapes moved by one
-# track must be rejected.
-RELEASED_VIEWS := $(if $(RELEASED),$(dir $(RELEASED))views)
-
-views-release-compare: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).pins.tsv scripts/compare_lef.py
-	python3 scripts/compare_pin_order.py $(RELEASED_VIEWS)/$(TOP).pins.tsv $(VIEW_DIR)/$(TOP).pins.tsv
-	python3 scripts/compare_lef.py $(RELEASED_VIEWS)/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
-	@mkdir -p $(CHECK_DIR)
-	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  open(sys.argv[2], "w").write(re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", \
-	    lambda m: f"RECT {m[1]} {float(m[2]) + 0.42:.3f} {m[3]} {float(m[4]) + 0.42:.3f} ;", text))' \
-	  $(RELEASED_VIEWS)/$(TOP).lef $(CHECK_DIR)/moved_release.lef
-	@if python3 scripts/compare_lef.py $(RELEASED_VIEWS)/$(TOP).lef $(CHECK_DIR)/moved_release.lef \
-	  > $(CHECK_DIR)/moved_release.log; then echo "the abstract comparison passed a moved abstract"; exit 1; fi
-	@tail -1 $(CHECK_DIR)/moved_release.log
-	@echo "the abstract comparison rejected the released abstract moved by one track, as it must"
 
 # The slow corner's view against the block timed at the fast corner must fail.
 views-check-fails: $(VIEW_DIR)/check/block_fast.tsv $(VIEW_DIR)/check/model_slow.tsv

@@ -466,7 +466,8 @@ in the commit cycle or a commit in the completing cycle.
      - Medium
      - The change script writes the used spares and the new chain order, and for the changed revisions the check
        accepts exactly those spares and chains, still failing on a wired spare that the list does not name.
-     - ``make check-floorplan-final`` and ``check-floorplan-spare-fails`` on both changed revisions
+     - ``make check-floorplan-final`` and ``check-floorplan-spare-fails`` on both changed revisions, which run
+       at commit ``543ae1c``
    * - MR-4
      - Four whole sign-offs side by side need about 50 GB against the machine's 47.
      - Medium
@@ -515,12 +516,14 @@ The change's own requirements, each with its check:
      - The chip team may hold base-layer masks, so a base layer must not change.
      - Serious
      - The mask list compares each changed GDS with its released GDS and fails on a base layer or a held layer.
-     - ``make mask-list`` and ``mask-list-fails`` (a copy with one cell moved by a site is rejected)
+     - ``make mask-list`` and ``mask-list-fails`` (a copy with one cell moved by a site is rejected), which run
+       at commit ``543ae1c``
    * - MC-6
      - A changed revision's views could offer the chip another abstract or pin order.
      - Medium
      - ``make views`` builds the changed revisions' views and compares abstract and pin order with the release's.
-     - ``views-release-compare`` (a released abstract moved by one track is rejected)
+     - ``views-release-compare`` (a released abstract moved by one track is rejected), which runs at commit
+       ``543ae1c``
    * - MC-7
      - The fill is not in the extraction, and the fast corner's hold margin is about 61 ps.
      - Medium
@@ -887,3 +890,29 @@ integration notes, and run r11 re-closed the base on them.
      - Minor
      - Left: the path meets its bar with the clock uncertainty of 0.05 ns.
      - Sign-off's ``slack`` of ``lp``
+   * - 33
+     - A ``USER_ENABLE`` write that disabled a user cleared its state-valid bit at once, while the slot already
+       committed still ran the user's passes: window 1 of that slot was left without the user's DPCCH removed,
+       and ``USER_VALID`` showed the bit clear before any commit had sampled the disable.
+     - Major
+     - Mended in the low-power RTL only (``eco/lp/rtl_mends.patch``, commit ``543ae1c``): the commit that samples
+       the enable as 0 clears the bit. Release 1.1's and metal revision 1's layouts keep the fault (integration
+       notes, "Low-power layouts").
+     - ``lp_disable``, which metal revision 1's RTL and the low-power RTL without the mend fail
+       (``make mends-fails``)
+   * - 34
+     - A commit before the first slot end after a reset, which the block ignores, set ``TIMING``, so a core reset
+       alone under a running estimator normally raised a false ``TIMING``.
+     - Minor
+     - Mended in the low-power RTL only, as 33: the event needs a slot end seen since the reset.
+     - ``lp_first_commit``, as 33
+   * - 35
+     - An AXI reset alone of two or three edges that cut a user-table access held at the table port for 9 or more
+       ``clk`` cycles let the slave start the next access while the core still finished the cut one: the next
+       access got the cut access's answer, and a write was lost, with an OKAY response.
+     - Major
+     - Mended in the low-power RTL only, as 33: the slave waits for ``core_busy`` and ``core_acknowledge`` low.
+       The first access after such a reset may take up to three ``axi_clk`` cycles longer.
+     - ``lp_axi_cut``, as 33. It places the cut in exact cycles, and only its rounds with the commit 3 cycles
+       before the edge that takes the cut read reach the fault on the unmended RTL; a change of the table port's
+       priorities or of the pass start could move the fault away from the case without notice

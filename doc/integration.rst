@@ -353,8 +353,8 @@ Metal revision 1
 
 Metal revision 1 adds ``CONTROL`` at ``0x12C``, whose bit ``CANCEL_OFF`` stops the cleaning of whole slots while
 every user's state runs on (specification, "Metal revision 1: cancellation off"), to both revisions in the metal
-layers alone. It is built as ``REVISION=mr1`` from the base and ``REVISION=edch_mr1`` from the final drop, on each
-one's release 1.1 routed database. Outline, pins, pin order, cells and their places, the fill cells, and every layer
+layers alone. It was built as ``REVISION=mr1`` from the base and ``REVISION=edch_mr1`` from the final drop, on each
+one's release 1.1 routed database; its scripts stay in the tree and run at commit ``543ae1c`` (README). Outline, pins, pin order, cells and their places, the fill cells, and every layer
 below Metal1 and above Metal3 stay as released, so a chip that holds release 1.1's base-layer masks of either
 revision needs new masks for these layers alone:
 
@@ -368,7 +368,7 @@ Via2         521                          523
 Metal3       331 (904)                    304 (964)
 ============ ============================ ============================
 
-``make REVISION=mr1 mask-list`` (or ``edch_mr1``) writes this list from the two GDS files
+``make REVISION=mr1 mask-list`` (or ``edch_mr1``) at that commit writes this list from the two GDS files
 (``reports/masks.txt``). It fails where a base layer, a cell's place or any layer from Via3 up differs, and
 ``make mask-list-fails`` shows that it rejects a copy with one cell moved by a site. Metal1 does not change: the new
 vias' Metal1 lies on the cells' own pins.
@@ -394,7 +394,7 @@ netlist view holds the used spares wired in (``eco_spares.tsv`` of the build nam
 Low-power layouts
 =================
 
-The low-power layouts carry metal revision 1's function on a full new mask set: ``REVISION=lp`` for the base and
+The low-power layouts carry metal revision 1's function, with three mends, on a full new mask set: ``REVISION=lp`` for the base and
 ``REVISION=edch_lp`` for the final drop (specification, "Low-power layouts"). They keep release 1.1's outline, pin
 shapes and pin order, macro places and supply grid, so a chip places and feeds them as any other layout of the
 block, with the same clock ports, resets and port budgets. Inside, every cell is placed and routed anew: 33 new
@@ -406,11 +406,32 @@ Layout             Function            Masks                 ``PARAMETERS`` [15:
 ================== =================== ===================== =====================================
 base, edch         release 1.1         full set              0, revision
 mr1, edch_mr1      metal revision 1    Via1 to Metal3 new    1, revision
-lp, edch_lp        metal revision 1    full set              1, revision
+lp, edch_lp        mr1, three mends    full set              1, revision
 ================== =================== ===================== =====================================
 
-Software sees no difference between a low-power layout and metal revision 1 of the same revision, because the
-function is the same and ``PARAMETERS`` reads the same. The chip's own identification tells the mask sets apart.
+``PARAMETERS`` reads the same on a low-power layout as on metal revision 1 of the same revision; the chip's own
+identification tells the mask sets apart. Only the low-power layouts carry three mends of the behaviour at the ports
+(``eco/lp/rtl_mends.patch``); release 1.1's layouts and metal revision 1's keep the faults, and software for those
+allows for them:
+
+========================================== =========================================== ==========================
+Low-power layouts, as specified            Release 1.1 and metal revision 1            Software on those
+========================================== =========================================== ==========================
+The commit that samples a user's enable    A ``USER_ENABLE`` write that disables a     Disable a user only where
+bit as 0 clears its state-valid bit, so    user clears the bit at once, so the rest    losing the committed
+the committed slot keeps the user          of the committed slot loses the user        slot's window 1 is
+                                           (window 1 of a slot whose wait is under     acceptable
+                                           way is left uncleaned of it)
+A commit before the first slot end after   It sets ``TIMING``; an estimator that runs  Clear ``TIMING`` after a
+a reset is ignored and sets nothing        through a core reset alone normally raises  core reset once the first
+                                           it                                          ``SLOT_DONE`` is seen
+The first core access after an AXI reset   With ``axi_aresetn`` low for two or three   Hold ``axi_aresetn`` low
+alone waits for an access that the reset   edges, a cut user-table access that the     for at least four
+cut (up to three ``axi_clk`` cycles)       table port holds 9 ``clk`` cycles or more   ``axi_clk`` edges
+                                           can hand its answer to the next access,
+                                           whose write is then lost
+========================================== =========================================== ==========================
+
 A chip that moves from metal revision 1 to a low-power layout takes these from its views, which ``make views``
 writes for both low-power layouts: the clock insertion delay (clock latency tables of the views), the scan chains,
 whose order and lengths are new (``reports/scan_chains.tsv`` of each build), and the netlist, SPEF and Liberty

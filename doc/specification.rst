@@ -1402,7 +1402,8 @@ Metal revision 1 (section "Metal revision 1: cancellation off") is made on each 
 database with the spare cells above, in the metal layers alone. No cell is added, removed, moved or resized, so the
 base layers, filler cells included, stay as released, and so do the pins, the pin order and the outline. The change
 routes on Metal1 to Metal3 and Via1 to Via2 only, so Metal4, Metal5, TopMetal1 and the vias between them stay too.
-Three scripts make it, and ``make REVISION=mr1 layout`` or ``make REVISION=edch_mr1 layout`` runs them:
+Three scripts make it, and ``make REVISION=mr1 layout`` or ``make REVISION=edch_mr1 layout`` runs them at commit
+``543ae1c``; the build of later commits leaves them out:
 
 1. ``flow/mr1_eco.tcl`` reads the released database and builds the logic from the nearest free spares of each
    kind. Its inputs are the registers' own outputs, found by their RTL names, and a buffered copy where an output
@@ -1451,13 +1452,13 @@ output pin (``eco/mr1/nets_edch.tcl``).
 Low-power layouts
 -----------------
 
-The low-power layouts ``lp`` and ``edch_lp`` carry metal revision 1's function for the base and the final drop on
-a new full mask set, with less logic power and fewer repair cells. They are laid out anew from synthesis in release
+The low-power layouts ``lp`` and ``edch_lp`` carry metal revision 1's function, with three mends, for the base and
+the final drop on a new full mask set, with less logic power and fewer repair cells. They are laid out anew from synthesis in release
 1.1's outline, with the same die, pins and pin order, macro places and power grid (rails, Metal5 macro straps,
 TopMetal1 straps and their vias), the same 316 spare cells and rule, port registers at their pins and eight scan
-chains, so a chip can take any of the six layouts. Every port behaves cycle for cycle as in metal revision 1 and
-``PARAMETERS`` reads the same, because the chip's own identification tells the mask sets apart. Every target of
-this specification holds unchanged.
+chains, so a chip can take any of the six layouts. Apart from the mends, every port behaves cycle for cycle as in
+metal revision 1, and ``PARAMETERS`` reads the same, because the chip's own identification tells the mask sets
+apart. Every target of this specification holds unchanged.
 
 Inside, they differ from metal revision 1 in these ways:
 
@@ -1466,6 +1467,11 @@ Inside, they differ from metal revision 1 in these ways:
   buffers and sample stages, the ring and user-table read registers, the tap and sample writers' registers, the
   register file's access and read copies, the event counters, and the slot sequencer's slot copies, counts and
   per-user state. Each gate opens in exactly the cycles where its registers load, and the load multiplexers go.
+- RTL mends (``eco/lp/rtl_mends.patch``, applied last): the commit that samples a user disabled clears its
+  state-valid bit ("State validity"), a commit before the first slot end after a reset raises no ``TIMING`` ("Slot
+  schedule"), and the AXI slave starts a core access only once the core is neither busy nor acknowledging
+  ("Register transfers between the domains"). Release 1.1 and metal revision 1 keep the earlier behaviour
+  (integration notes, "Low-power layouts").
 - Clock trees: leaves of up to 150 um with 8 flops where they fit, and a slew aim of 0.10 ns at the clock pins.
   The SRAMs' own branch, about 0.9 ns ahead of the flops at the slow corner, is built as before.
 - Resets, scan enable and test mode: each synchronized reset and the scan enable reach their pins through a buffer
@@ -1486,7 +1492,8 @@ for the same revision, which is 2,229 for the base and 2,312 for the final drop 
 counts), and every reset pin sees at most 0.3 ns of slew at the slow corner. Logic power at the workload
 (``power_mw`` less ``macro_power_mw``, typical corner) is at least 18% under metal revision 1's, 16.5 mW for the
 base and 17.6 mW for the final drop, and total power is no higher. ``make REVISION=lp lockstep`` plays every run
-of the bench into metal revision 1's RTL and the low-power RTL and compares every output in every cycle.
+of metal revision 1's bench into metal revision 1's RTL and the low-power RTL and compares every output in every
+cycle; the low-power bench's run with the mends' cases is not compared.
 
 Fill
 ----
