@@ -578,8 +578,10 @@ released layouts, by reading, before the breakdown run.
      - Nothing checked "cycle for cycle as in metal revision 1": a clock gate opened from a registered enable can
        start every pass a cycle late, which the locked bench accepts and equivalence with the own RTL cannot see.
      - Serious
-     - ``make lockstep`` plays every run of the locked bench into metal revision 1's RTL and the low-power RTL and
-       compares every output in every cycle, in CI and in ``make signoff``.
+     - ``make lockstep`` plays every run of metal revision 1's bench into metal revision 1's RTL and the low-power
+       RTL and compares every output in every cycle, in CI and in ``make signoff``. Since the three mends of weaknesses
+       33 to 35, the low-power bench's run with their cases is left out of the comparison, as metal revision 1 fails
+       it; metal revision 1's own run is compared in its place.
      - ``lockstep`` of both revisions; ``lockstep-fails`` with ``tests/lockstep/late_pass.patch`` (``irq`` a cycle
        late, while the bench passes)
    * - LP-4
@@ -916,3 +918,11 @@ integration notes, and run r11 re-closed the base on them.
      - ``lp_axi_cut``, as 33. It places the cut in exact cycles, and only its rounds with the commit 3 cycles
        before the edge that takes the cut read reach the fault on the unmended RTL; a change of the table port's
        priorities or of the pass start could move the fault away from the case without notice
+   * - 36
+     - The low-power layouts' mutation checks have no row in ``signoff/pending`` since run r33, whose draws caught 26
+       of 30 in both and failed both rows as stale (run r32: 26 and 25). A run in which the sign-off command's
+       analysis of the busy-term mutant runs out of its fixed CPU limit catches 25 and fails the whole sign-off.
+     - Minor
+     - Left: the five survivors change nothing at the ports, and ``make bench-checks`` catches each of them. The
+       draw of each whole sign-off is recorded as it falls.
+     - ``runs/r25_mutation_analysis.rst``, ``runs/r33_release_1_4.rst``

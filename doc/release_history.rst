@@ -5,6 +5,54 @@ Release history
 Each release names the commit whose design, flow and sign-off inputs its runs used. The README gives the release
 that goes to new masks now; this document keeps what each earlier one delivered, its figures and what stayed open.
 
+Release 1.3
+===========
+
+Release 1.3 is commit ``1fbfbdd``. It adds the low-power layouts ``lp`` and ``edch_lp``: metal revision 1's function
+on a new full mask set in release 1.1's outline, with 33 clock gates in front of 931 rarely loaded flops, clock trees
+built for power, designed reset and scan-enable trees and less repair (specification, "Low-power layouts"). Release
+1.4 replaces both with layouts that carry three mends at the ports (the README).
+
+**No layout is signed off at the release bars.** Run r31, ``make signoff`` on a clean checkout of ``1fbfbdd`` beside
+the lock, rebuilt the six layouts (the four released final DEFs equal release 1.2's) and signed off metal revision
+1's pair and the low-power pair whole, each ending SIGNOFF OPEN:
+
+- TM2.c is open in all four, since TopMetal2 belongs to the chip.
+- The low-power layouts' mutation draws caught 25 of 30 against 26, as their ``tool:`` rows list; metal revision 1's
+  caught 26.
+- Both low-power layouts missed the data-net buffer target: 2,974 against 2,229 and 2,692 against 2,312.
+
+``signoff run --release`` of both low-power layouts on the same checkout ended SIGNOFF FAIL with 29 checks passed, on
+TM2.c and the mutation draw (26 of 30 in the base's run, which failed its row as stale, and 25 in the final drop's).
+``make views`` built and checked the views of all six layouts there.
+
+Figures of release 1.3
+----------------------
+
+From the recorded whole sign-offs of run r31 (``runs/r31_low_power_rerun.rst``):
+
+=============================== ================= ============ ============ ============ ============
+Target                          Specification     mr1          edch_mr1     lp           edch_lp
+=============================== ================= ============ ============ ============ ============
+Core clock setup, slow corner   11.111 ns         +1.744 ns    +0.954 ns    +1.712 ns    +1.649 ns
+AXI4-Lite clock setup           22.222 ns         +7.561 ns    +7.032 ns    +7.482 ns    +7.157 ns
+Hold, fast corner               uncertainty 0.05  +0.061 ns    +0.063 ns    +0.020 ns    +0.072 ns
+Scan shift clock setup          40 ns             +10.790 ns   +10.750 ns   +15.422 ns   +15.441 ns
+Port skew, slow corner          0.5 ns            0.095 ns     0.033 ns     0.106 ns     0.113 ns
+Clock slew                      150 ps            58.8 ps      58.1 ps      63.0 ps      58.3 ps
+Static IR drop                  3% per rail       0.136%       0.119%       0.128%       0.105%
+Power at the workload           no higher         43.9 mW      45.3 mW      39.6 mW      40.9 mW
+Logic power (less SRAMs)        18% under mr1     20.15 mW     21.52 mW     15.91 mW     17.16 mW
+Data-net buffers added          half of 1.1's     4,458        4,624        2,974        2,692
+                                (2,229, 2,312)                              (missed)     (missed)
+Scan-enable and reset trees     1.25 x fewest     1.50, 1.29   1.27, 1.15   1.01, 1.04   1.01, 1.04
+Reset pin slew, slow corner     0.3 ns            0.658 ns     0.903 ns     0.229 ns     0.246 ns
+Coverage, lines and branches    90% each          98.5, 97.3%  98.6, 97.3%  98.5, 97.1%  98.6, 97.1%
+Mutation check (26 of 30)       26 of 30          26           26           25 (open)    25 (open)
+DRC with density                clean             TM2.c open   TM2.c open   TM2.c open   TM2.c open
+Whole sign-off                  SIGNOFF PASS      OPEN         OPEN         OPEN         OPEN
+=============================== ================= ============ ============ ============ ============
+
 Release 1.2
 ===========
 

@@ -41,11 +41,15 @@ r28 ``fd370f2`` release 1.2, four       +1.744   0.000    +0.061    0%       1  
 r29 ``8f03390`` power breakdown, mr1    +1.744   0.000    +0.061    n/a      n/a    640,044    `r29 <r29_power_breakdown.rst>`_
 r30 ``41cc841`` low-power layouts, both +1.480   0.000    +0.065    0%       1      636,165    `r30 <r30_low_power_layouts.rst>`_
 r31 ``1fbfbdd`` release 1.3, four       +1.712   0.000    +0.020    0%       1      642,328    `r31 <r31_low_power_rerun.rst>`_
+r32 ``543ae1c`` port mends, low-power   +1.161   0.000    +0.032    0%       1      635,746    `r32 <r32_port_mends.rst>`_
+r33 ``293af81`` release run, low-power  +1.161   0.000    +0.032    0%       1      635,746    `r33 <r33_release_1_4.rst>`_
+r34 ``3de59f5`` release run, low-power  +1.161   0.000    +0.032    0%       1      635,746    `r34 <r33_release_1_4.rst>`_
+r35 ``73f34ac`` release 1.4, low-power  +1.161   0.000    +0.032    0%       1      635,746    `r35 <r33_release_1_4.rst>`_
 === =========== ======================= ======== ======== ========= ======== ====== ========== =============================
 
-The r17, r23, r24, r27, r28, r30 and r31 rows give the base's figures (r28: metal revision 1 of the base; r30 and r31: its
-low-power layout, whose final drop had +0.103 ns, hold +0.034 ns and 699,587 um2 in r30 and +1.649 ns, hold +0.072 ns
-and 699,379 um2 in r31) (r27's final drop: +0.954 ns, hold +0.063 ns, 0 router markers); the final drop's in r17 equal r15's, and r23 and r24 give both. For r22 to r24 and r28 the DRC column counts the kit's deck markers (density and filler space). r06 is the placement of the arrangement
+The r17, r23, r24, r27, r28 and r30 to r35 rows give the base's figures (r28: metal revision 1 of the base; r30 to r34:
+its low-power layout, whose final drop had +0.103 ns, hold +0.034 ns and 699,587 um2 in r30, +1.649 ns, hold +0.072 ns
+and 699,379 um2 in r31, and +1.156 ns, hold +0.065 ns and 700,367 um2 in r32 to r35) (r27's final drop: +0.954 ns, hold +0.063 ns, 0 router markers); the final drop's in r17 equal r15's, and r23 and r24 give both. For r22 to r24 and r28 the DRC column counts the kit's deck markers (density and filler space). r06 is the placement of the arrangement
 that r04 and r05 routed, from a clean clone, with the same settings as CI: worst setup slack on ``clk`` +0.798 ns and
 on ``axi_clk`` +7.613 ns, ideal clocks, 49.26% utilization. The DRC column gives router markers: the flow's count for
 r04 and r05, and sign-off's router check for r07.

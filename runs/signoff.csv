@@ -31,20 +31,20 @@ quinag_pic_edch,timed_endpoints,27370
 quinag_pic_edch,wire_length_um,2.61672e+06
 quinag_pic_edch_lp,bench_latency_samples,10240
 quinag_pic_edch_lp,bench_slot_cycles,48109
-quinag_pic_edch_lp,cell_area_um2,699379
+quinag_pic_edch_lp,cell_area_um2,700367
 quinag_pic_edch_lp,core_area_um2,3.40151e+06
 quinag_pic_edch_lp,die_area_um2,3.48079e+06
-quinag_pic_edch_lp,excepted_endpoints,2930
+quinag_pic_edch_lp,excepted_endpoints,2934
 quinag_pic_edch_lp,exceptions,8
-quinag_pic_edch_lp,hold_slack_ns,0.07184
-quinag_pic_edch_lp,logic_power_mw,17.1623
+quinag_pic_edch_lp,hold_slack_ns,0.06458
+quinag_pic_edch_lp,logic_power_mw,17.1214
 quinag_pic_edch_lp,max_delays_ns,25
 quinag_pic_edch_lp,period_ns,11.111
-quinag_pic_edch_lp,power_mw,40.8701
-quinag_pic_edch_lp,setup_slack_ns,1.64928
-quinag_pic_edch_lp,synth_cells,34271
-quinag_pic_edch_lp,timed_endpoints,27436
-quinag_pic_edch_lp,wire_length_um,2.81065e+06
+quinag_pic_edch_lp,power_mw,40.8291
+quinag_pic_edch_lp,setup_slack_ns,1.15648
+quinag_pic_edch_lp,synth_cells,34325
+quinag_pic_edch_lp,timed_endpoints,27448
+quinag_pic_edch_lp,wire_length_um,2.79214e+06
 quinag_pic_edch_mr1,bench_latency_samples,10240
 quinag_pic_edch_mr1,bench_slot_cycles,48109
 quinag_pic_edch_mr1,cell_area_um2,698798
@@ -62,20 +62,20 @@ quinag_pic_edch_mr1,timed_endpoints,27382
 quinag_pic_edch_mr1,wire_length_um,2.62696e+06
 quinag_pic_lp,bench_latency_samples,10240
 quinag_pic_lp,bench_slot_cycles,48109
-quinag_pic_lp,cell_area_um2,642328
+quinag_pic_lp,cell_area_um2,635746
 quinag_pic_lp,core_area_um2,3.40151e+06
 quinag_pic_lp,die_area_um2,3.48079e+06
-quinag_pic_lp,excepted_endpoints,2854
+quinag_pic_lp,excepted_endpoints,2858
 quinag_pic_lp,exceptions,8
-quinag_pic_lp,hold_slack_ns,0.020441
-quinag_pic_lp,logic_power_mw,15.9111
+quinag_pic_lp,hold_slack_ns,0.031749
+quinag_pic_lp,logic_power_mw,15.7872
 quinag_pic_lp,max_delays_ns,25
 quinag_pic_lp,period_ns,11.111
-quinag_pic_lp,power_mw,39.6069
-quinag_pic_lp,setup_slack_ns,1.7116
-quinag_pic_lp,synth_cells,30227
-quinag_pic_lp,timed_endpoints,25744
-quinag_pic_lp,wire_length_um,2.83477e+06
+quinag_pic_lp,power_mw,39.4832
+quinag_pic_lp,setup_slack_ns,1.16142
+quinag_pic_lp,synth_cells,30271
+quinag_pic_lp,timed_endpoints,25756
+quinag_pic_lp,wire_length_um,2.7489e+06
 quinag_pic_mr1,bench_latency_samples,10240
 quinag_pic_mr1,bench_slot_cycles,48109
 quinag_pic_mr1,cell_area_um2,640044
