@@ -227,8 +227,9 @@ Where requests meet
   ``s_axi_awready`` rises sees the old value; in between either outcome is allowed. The same holds for writes of
   ``USER_ENABLE0`` and ``USER_ENABLE1``. An early commit, or a commit in the completing cycle, samples the bit for the
   next slot and changes nothing in the slot before it.
-* Software changes a user's word 0, 2 or 3 only once a commit has sampled the user disabled, since the passes of the
-  slot under way still read word 0 and write words 2 and 3.
+* Software writes a user's words 2 and 3 only while the user is disabled, and sets up a disabled user anew (words 0, 2
+  and 3) only once a commit has sampled it disabled, since the passes of the slot under way still read word 0 and
+  write words 2 and 3.
 * The pilot table is read while chips are made. Software changes it only while no user is enabled; otherwise a pass
   under way may use the old or the new value.
 

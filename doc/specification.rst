@@ -283,8 +283,7 @@ state is valid again, so the saves that follow are valid. A user whose pass meet
 enabled user with all-zero taps still makes its passes and saves its states but adds nothing.
 
 So a newly enabled user, a user enabled again, or every user after a reset or an abandoned slot, is cleaned from its
-own next frame start. Software changes a user's word 0, 2 or 3 only once a commit has sampled the user disabled, since
-the passes of the slot under way still read word 0 and write words 2 and 3.
+own next frame start.
 
 Decided bits
 ============
